@@ -1,0 +1,110 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work began, against the requirements and
+the plan alone, by working concrete cases through it. Each finding below was accepted and
+its fix is part of the specification (``plan.rst`` and ``interface.rst``). The last column
+names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With every valid/ready port flopped at the pin, ``axi_rready`` low in one cycle and
+       high in the next two repeats or drops a beat, and ``issue_ready`` through two flops
+       lets two instructions in after the engine's skid buffer is full.
+     - high
+     - A two-entry register slice at the pin of every valid/ready port, whose ready input
+       only selects hold. The top slice counts in the issue latency.
+     - Testbench runs ``random`` (issue and result back-pressure) and ``axi`` (all five
+       channels), with loss and repeat detection.
+   * - R2
+     - At power-on or after a scan shift the engine's root clock gate is closed, so the
+       scoreboard, queue pointers, ``vl``, ``vtype`` and scale tags never see the
+       synchronous reset.
+     - high
+     - Every clock gate is forced open while its domain's reset is asserted. The minimum
+       reset width is 8 cycles of the running clock.
+     - The four-state simulation after reset (no control output unknown), from an idle
+       power-on and after a scan shift.
+   * - R3
+     - ``fakeram_256x64`` has no write mask. An AXI write with WSTRB 0x000F and an engine's
+       strided store to the other half of the same word both read the old word, and the
+       later write restores the other writer's old bytes.
+     - high
+     - Writes of less than 64 bits are merged in the bank port as a read-modify-write that
+       holds the bank for two cycles and is atomic for its word.
+     - Testbench run ``partial``: concurrent partial writes to one word from two engines and
+       from an engine and the AXI port, every byte checked.
+   * - R4
+     - After the reset synchronizer, ``axi_awready`` can still be 1 on the edge where the
+       logic behind it enters reset, so an accepted address is cleared and its burst never
+       completes.
+     - high
+     - Ready outputs clear one synchronizer stage before the logic behind them. The control
+       core and the NoC interface are reset with the core domain, and transfers in flight
+       are abandoned on both sides. Engine and port idle bits are readable over the ring.
+     - Testbench run ``core_reset``: burst half done, instructions queued, loads
+       outstanding, and an access on each port in the first cycle after the reset ends.
+   * - R5
+     - A ring read in flight at a core reset completes with zero data and OK status, or a
+       short reset makes the core side repeat a write.
+     - high
+     - The core side of the ring crossing is reset by the ring reset only. While the
+       register block is in reset it answers every access itself with status
+       ``CORE_RESET``.
+     - Testbench runs ``core_reset`` (ring accesses at several phases, each completing
+       exactly once) and ``ring_reset``.
+   * - R6
+     - A, B, C and the scales of the workload need 33,280 bytes, more than the L1, and A has
+       no path from the L1 to the control core's scalar operands.
+     - high
+     - The L1 holds B, the B scales and C (24,832 bytes). A and its scales are the scalar
+       operands of each ``vmxdotp.vf``.
+     - Testbench run ``workload`` and its figure.
+   * - R7
+     - With the bank taken from address bits 6 to 3, the eight words of a 128-byte-strided
+       load all hit one bank, and four engines in step take about 37 cycles per 32-cycle
+       tile step.
+     - medium
+     - Bank = address bits 6 to 3 XOR bits 10 to 7. The workload's B layout is fixed in the
+       specification.
+     - Testbench run ``workload``, with the bank-conflict counter printed beside the
+       figure.
+   * - R8
+     - With fixed write priority for the arithmetic unit, a B load waits until the next
+       tile step stalls on it, about 42 cycles per 32-cycle step (76%).
+     - medium
+     - Write slots are reserved: the arithmetic unit leaves one beat empty for each pair of
+       words waiting, and data that misses its slot requests again.
+     - Testbench run ``workload`` at or above 85%, with stall cycles by cause printed.
+   * - R9
+     - About 546 issue, result, clock and reset pins must enter beside engines that abut the
+       west edge, where the top has no horizontal layer over the partitions.
+     - high
+     - A port strip of about 15 um between the west edge and the west engines holds the
+       register slices. The L1 column narrows to about 127 um.
+     - The first top floorplan with pins placed, and its global route without overflow at
+       the west edge.
+   * - R10
+     - With the top slice the planned stages sum to 12 of 12 cycles, and a ``vmxdotp.vv``
+       that first uses freshly loaded scales needs two more port-2 reads.
+     - medium
+     - The engine's input register also predecodes, decode and dispatch share a stage (11
+       cycles planned), and scale registers are read on port 2 from dispatch onward.
+     - Testbench run ``latency`` for ``vmxdotp.vf`` and ``vmxdotp.vv`` with fresh scales.
+   * - R11
+     - With every fourth track reserved, 0.224 um lies between reserved tracks on engine M6
+       and top M7, so the kit's 0.288 um M6 straps and any wide clock rule are illegal there.
+     - medium
+     - Engine M6 supply as groups of three minimum-width wires between reserved tracks, most
+       strap conductance on M5, spacing-only clock rules on M6 and M7, and M6 overflow judged
+       at the first global route.
+     - The first engine global route (overflow by layer) and the rule check of the routed
+       database.
