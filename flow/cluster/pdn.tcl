@@ -1,0 +1,33 @@
+source flow/common.tcl
+load_stage 1_floorplan
+apply_yield_rules
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# rails, M5 and M6 straps around the engines and banks
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.6
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.6
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The banks stand turned, so their M4 supply pins run upright: M6 straps cross them.
+define_pdn_grid -name l1_bank -macro -cells fakeram_256x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid l1_bank -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid l1_bank -layers {M4 M6}
+
+pdngen
+
+# M7 supply groups join the top's M6 straps and the engines' M6 supply pins
+draw_supply_groups M7 5.12 M6 VIA67
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_pdn

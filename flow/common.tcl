@@ -1,0 +1,231 @@
+set platform $::env(PLATFORM_DIR)
+set level $::env(LEVEL)
+set top [dict get {engine vpu_engine cluster vpu_cluster} $level]
+set build build/$level
+set_thread_count $::env(THREADS)
+
+# kit and macro views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $::env(VT_FLAVOURS) {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set macro_halo 2.0
+
+# placement
+set placement_density 0.62
+
+# scan
+set scan_flop_pattern {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$}
+set scan_master_format {SDFHx%s_ASAP7_75t_%s}
+set scan_chain_limit 400
+set synchronizer_first_stage {*stage1*}
+
+# signal routing: M1 holds the cell pins, M7 is the top's alone
+set signal_layers [dict get {engine M2-M6 cluster M2-M7} $level]
+
+proc load_design {} {
+    read_verilog $::build/synth.v
+    link_design $::top
+}
+
+proc load_stage {name} {
+    read_db $::build/$name.odb
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}
+
+proc timing_setup {} {
+    source $::platform/setRC.tcl
+    read_constraints $::env(SDC)
+}
+
+# Each object query of the constraints is wrapped while they are read, so that a pattern
+# that matches nothing stops the run instead of leaving a silent hole in the timing.
+proc read_constraints {sdc} {
+    set ::unmatched_constraints {}
+    set finders {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach finder $finders {
+        rename $finder real_$finder
+        proc $finder {args} [string map [list FINDER $finder] {
+            set found [real_FINDER {*}$args]
+            if {[llength $found] == 0 && "-quiet" ni $args} {
+                lappend ::unmatched_constraints "FINDER $args"
+            }
+            return $found
+        }]
+    }
+    set status [catch {read_sdc $sdc} message]
+    foreach finder $finders {
+        rename $finder {}
+        rename real_$finder $finder
+    }
+    if {$status} {
+        error $message
+    }
+    foreach query $::unmatched_constraints {
+        puts "constraint matches nothing: $query"
+    }
+    if {[llength $::unmatched_constraints] > 0} {
+        error "[llength $::unmatched_constraints] constraints in $sdc match nothing"
+    }
+}
+
+proc report_stage_timing {name} {
+    set report [open $::build/$name.timing.txt w]
+    puts $report "worst_slack_ns [format %.4f [expr {[sta::worst_slack_cmd max] * 1e9}]]"
+    puts $report "total_negative_slack_ns [format %.4f [expr {[sta::total_negative_slack_cmd max] * 1e9}]]"
+    close $report
+    report_worst_slack -max
+    report_tns
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_checks -path_delay max
+}
+
+proc apply_yield_rules {} {
+    source $::build/yield_rules.tcl
+}
+
+# Every fourth track of the reserved layer is blocked, and only minimum-width wires fit
+# between two blocked tracks. The grid generator puts no via on such a wire, so these
+# supply straps, their vias and the supply pins are drawn here: for each supply a group of
+# three wires on the tracks between two reserved ones, joined by single-cut vias to the
+# same supply's shapes on the layer below (straps and block pins). Two cuts closer than
+# the cut spacing are never both drawn, so the middle wire's vias are set aside along it.
+proc draw_supply_groups {layer_name group_pitch below_name via_name} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set core [$block getCoreArea]
+    set layer [$tech findLayer $layer_name]
+    set below [$tech findLayer $below_name]
+    set via [$tech findVia $via_name]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set track_pitch [$layer getPitch]
+    set half_width [expr {[$layer getWidth] / 2}]
+    set cut 32
+    set clearance [expr {$cut + 34}]
+    set group_pitch [expr {round($group_pitch * [$block getDbUnitsPerMicron])}]
+
+    set reserved {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq $layer} {
+            lappend reserved [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    if {[llength $reserved] < 2} {
+        error "no reserved $layer_name tracks found: the yield rules were not applied"
+    }
+    set reserved [lsort -integer $reserved]
+    set low [expr {$horizontal ? [$core yMin] : [$core xMin]}]
+    set high [expr {$horizontal ? [$core yMax] : [$core xMax]}]
+    set start [expr {$horizontal ? [$core xMin] : [$core yMin]}]
+    set end [expr {$horizontal ? [$core xMax] : [$core yMax]}]
+
+    foreach net_name {VSS VDD} group_start {0 4} {
+        set net [$block findNet $net_name]
+
+        # targets on the layer below, as {across_low across_high along_low along_high}
+        set targets {}
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $below} {
+                    lappend targets [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set transform [$inst getTransform]
+            foreach pin [[$term getMTerm] getMPins] {
+                foreach box [$pin getGeometry] {
+                    if {[$box getTechLayer] eq $below} {
+                        set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                        $transform apply $rect
+                        lappend targets [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                    }
+                }
+            }
+        }
+
+        set wire [odb::dbSWire_create $net ROUTED]
+        set term [$block findBTerm $net_name]
+        if {$term eq "NULL"} {
+            set term [odb::dbBTerm_create $net $net_name]
+        }
+        $term setIoType INOUT
+        $term setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+        set cuts {}
+        foreach reserved_position $reserved {
+            if {($reserved_position - [lindex $reserved 0]) % $group_pitch != 0} {
+                continue
+            }
+            foreach track {1 2 3} {
+                set centre [expr {$reserved_position + ($group_start + $track) * $track_pitch}]
+                if {$centre - $half_width < $low || $centre + $half_width > $high} {
+                    continue
+                }
+                if {$horizontal} {
+                    set strap [list $start [expr {$centre - $half_width}] $end [expr {$centre + $half_width}]]
+                } else {
+                    set strap [list [expr {$centre - $half_width}] $start [expr {$centre + $half_width}] $end]
+                }
+                odb::dbSBox_create $wire $layer {*}$strap STRIPE
+                set pin [odb::dbBPin_create $term]
+                odb::dbBox_create $pin $layer {*}$strap
+                $pin setPlacementStatus FIRM
+
+                foreach target $targets {
+                    lassign $target x_min y_min x_max y_max
+                    if {$horizontal} {
+                        lassign [list $y_min $y_max $x_min $x_max] across_min across_max along_min along_max
+                    } else {
+                        lassign [list $x_min $x_max $y_min $y_max] across_min across_max along_min along_max
+                    }
+                    if {$centre - $cut < $across_min || $centre + $cut > $across_max} {
+                        continue
+                    }
+                    set shift [expr {min(50, ($along_max - $along_min) / 2 - $cut / 2)}]
+                    set along [expr {($along_min + $along_max) / 2 + ($track == 2 ? $shift : -$shift)}]
+                    set clear 1
+                    foreach placed $cuts {
+                        if {abs([lindex $placed 0] - $centre) < $clearance && abs([lindex $placed 1] - $along) < $clearance} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    if {!$clear} {
+                        continue
+                    }
+                    lappend cuts [list $centre $along]
+                    if {$horizontal} {
+                        odb::dbSBox_create $wire $via $along $centre STRIPE
+                    } else {
+                        odb::dbSBox_create $wire $via $centre $along STRIPE
+                    }
+                }
+            }
+        }
+    }
+}
