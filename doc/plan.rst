@@ -104,8 +104,11 @@ Supported instructions
 
 The scalar operands of an instruction (the values of ``rs1`` and ``rs2`` in the RVV text)
 arrive on ``issue_rs1`` and ``issue_rs2``. The register fields ``rs1`` and ``rs2`` are not
-read, except that ``vsetvli`` tests whether its ``rs1`` and ``rd`` fields are 0. Immediate
-operands come from the instruction.
+read, except that ``vsetvli`` and ``vsetvl`` test whether their ``rs1`` and ``rd`` fields
+are 0, and ``csrrs`` and ``csrrc`` write nothing when their ``rs1`` field is 0. Immediate
+operands come from the instruction. An instruction reads all its sources as they were
+before it writes its destination, so ``vd`` may overlap a source wherever the rules below
+do not forbid it.
 
 ================================ ============================================================
 Instruction                      Encoding and operation
