@@ -184,7 +184,8 @@ l1_req_wstrb   out   8     byte strobes of a write, nonzero
 l1_rsp_valid   in    1     read data returns, in request order, with no back-pressure
 l1_rsp_data    in    64
 status_idle    out   1     nothing queued or in flight
-status_dotp    out   1     the lanes accumulated at least one element in this cycle
+status_dotp    out   1     a beat of accumulator elements entered the accumulate loop in
+                           this cycle
 status_illegal out   1     one-cycle pulse for each illegal instruction
 scan_en        in    1
 test_mode      in    1

@@ -38,7 +38,9 @@ data. Every clock gate is forced open while its domain's reset is asserted, so g
 registers see the reset.
 
 ``rst_n`` must be held low for at least 8 cycles of a running ``clk``, and ``ring_rst_n``
-for at least 8 cycles of a running ``ring_clk``.
+for at least 8 cycles of a running ``ring_clk``. After a core reset each engine clears its
+register file with a write sweep over the 64 rows of both banks, and holds ``issue_ready``
+at 0 until the sweep is done, about 70 cycles after ``rst_n`` rises.
 
 Core reset alone
   The engines, L1 control, crossbar, AXI port and register block are reset. The control core
@@ -133,7 +135,8 @@ csrrwi, csrrsi, csrrci           SYSTEM, funct3 101, 110, 111, uimm in bits 19:1
 vmxdotp.vv / .vf / .ww / .wf     custom-1 (0101011), see below
 ================================ ============================================================
 
-Every vector instruction must have ``vm`` (bit 25) = 1, ``nf`` = 0 and ``mew`` = 0. Any other
+Every RVV vector instruction must have ``vm`` (bit 25) = 1, ``nf`` = 0 and ``mew`` = 0.
+The rule does not cover ``vmxdotp``, whose bit 25 belongs to ``vss``. Any other
 encoding is illegal. An illegal instruction has no effect and returns a result with
 ``result_error`` = 1 and data 0. It is also illegal to issue a vector instruction other than
 ``vsetvl*`` while ``vill`` is set, to write a read-only CSR (``csrrw*`` to it, or ``csrrs*``
@@ -259,11 +262,13 @@ Read port Users
           ``vmv.x.s``; the arithmetic unit has priority
 ========= ========================================================================
 
-Block scales are fetched as whole registers (two port-2 reads) into a scale buffer in the
-arithmetic unit, which keeps up to two scale registers and tags them with the register
-number. An entry is dropped when its register is written. A ``vmxdotp`` whose scale
-register is already in the buffer needs no port-2 read. A scale register named by an
-instruction is read on port 2 as soon as the instruction is dispatched, ahead of its
+Block scales are fetched in batches into a scale buffer in the arithmetic unit, which
+keeps up to two scale registers and tags them with the register number. Because ``vl`` is
+at most 16, only bytes 0 to 15 of a scale register are ever used, so a batch is the low half
+of the register and takes one port-2 read. An entry is dropped when its register is
+written. A ``vmxdotp`` whose scale register is already in the buffer needs no port-2 read.
+A scale register named by the instruction at the head of the queue is read on port 2 as
+soon as it has no pending write, before the instruction is dispatched and ahead of its
 operand reads.
 
 Arithmetic unit and lanes
@@ -312,8 +317,11 @@ Scoreboard and write slots
 The controller dispatches in order, one instruction per cycle at most, to the unit that
 executes it. Each unit reports the registers that its accepted instructions have still to
 write and to read. An instruction is held at dispatch while one of its source registers has
-a pending write in another unit, or its destination has a pending read or write in another
-unit. Within one unit, instructions execute in order.
+a pending write in any unit, or its destination has a pending read or write in another
+unit. Within one unit, instructions execute in order. The one exception is a ``vmxdotp``
+whose accumulator is the destination of the ``vmxdotp`` ahead of it: it is dispatched at
+once and takes the accumulator from the loop, spaced exactly three beats after its
+predecessor, or six beats or more, when the value has been written back.
 
 The register file has one write per bank per cycle. The arithmetic unit's writes follow
 from its dispatch with a fixed delay and always take their bank. Load and slide data waits
