@@ -1,5 +1,5 @@
 module vpu_engine #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input  wire         clk,
     input  wire         rst_n,
