@@ -45,10 +45,12 @@ at 0 until the sweep is done, about 70 cycles after ``rst_n`` rises.
 Core reset alone
   The engines, L1 control, crossbar, AXI port and register block are reset. The control core
   and the NoC interface share the core clock and reset, so transfers in flight on the issue,
-  result and AXI ports are abandoned on both sides. Every ready output at the cluster pins
-  is driven 0 from the cycle after the first synchronizer stage has captured the reset, which
-  is one cycle before the logic behind it is reset, and stays 0 until that logic has left
-  reset. No transfer is therefore accepted on the edge where that logic enters reset. The L1
+  result and AXI ports are abandoned on both sides. The top's logic takes the synchronized
+  reset through one more register stage, and so do the engines. Every ready output at the
+  cluster pins comes from a pin-slice flip-flop that is cleared on the edge after the
+  synchronized reset asserts, one cycle before the logic behind it is reset, and stays 0 until
+  that logic has left reset. No transfer is therefore accepted on the edge where that logic
+  enters reset. The L1
   contents are not cleared. The ring node keeps forwarding ring traffic, and the register
   block answers every ring access for this cluster with status ``CORE_RESET`` until the core
   domain has left reset. The core side of the ring crossing is reset by the ring reset
