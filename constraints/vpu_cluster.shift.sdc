@@ -64,9 +64,9 @@ set_output_delay {*}$ring_reference -max [expr {0.45 * $ring_period}] $ring_outp
 set_output_delay {*}$ring_reference -min 0.0 $ring_outputs
 
 # scan chains, south edge
-# Chain 91 holds the ring node's flops and is timed on ring_clk, the others on clk. No
+# Chain 93 holds the ring node's flops and is timed on ring_clk, the others on clk. No
 # budget is locked for scan ports, so they take the issue ports' 40% in both modes.
-set ring_chain 91
+set ring_chain 93
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < $ring_chain} {incr chain} {

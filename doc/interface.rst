@@ -145,9 +145,10 @@ Port           Dir   Width Description
 ============== ===== ===== ===========================================================
 scan_en        in    1     scan shift enable
 test_mode      in    1     opens every clock gate through its test enable
-scan_in        in    92    chain inputs: bits 0 to 79 feed the engines' chains (20 each,
-                           engine ``e`` on bits 20e to 20e+19), bits 80 to 91 the top's
-scan_out       out   92    chain outputs, numbered as ``scan_in``
+scan_in        in    94    chain inputs: bits 0 to 79 feed the engines' chains (20 each,
+                           engine ``e`` on bits 20e to 20e+19), bits 80 to 92 the top's
+                           ``clk`` chains and bit 93 its ``ring_clk`` chain
+scan_out       out   94    chain outputs, numbered as ``scan_in``
 ============== ===== ===== ===========================================================
 
 In functional operation ``scan_en`` and ``test_mode`` are 0. The chains are stitched in the

@@ -403,7 +403,9 @@ bank's clock, the crossbar stages, the AXI port and the register block are gated
 
 Scan is full scan with ``SDFH`` flip-flops, whose QN output inverts each chain. No chain
 exceeds 400 flip-flops, and chains are sized to about 360. An engine has 20 chains and the
-top 12, each on its own ``scan_in`` and ``scan_out`` port. No chain mixes ``clk`` and
+top 14 (13 on ``clk`` and one on ``ring_clk``), each on its own ``scan_in`` and ``scan_out``
+port. The top was planned with 12 chains, but its first synthesis gave 4,527 flip-flops on
+``clk``, which need 13 chains to stay under 400. No chain mixes ``clk`` and
 ``ring_clk`` flip-flops, and no chain ends on a synchronizer's first stage.
 
 The static IR-drop limit of 3% per rail is shared as 1% in the engine and 2% at the top. The

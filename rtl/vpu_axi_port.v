@@ -158,7 +158,7 @@ module vpu_axi_port (
         .out_data  (ar_data)
     );
 
-    vpu_slice #(.WIDTH(6)) u_b_slice (
+    vpu_slice #(.WIDTH(6), .RESET_MASK(6'h3)) u_b_slice (
         .clk       (port_clk),
         .rst_n     (rst_n),
         .block     (1'b0),
@@ -170,7 +170,7 @@ module vpu_axi_port (
         .out_data  (b_data)
     );
 
-    vpu_slice #(.WIDTH(135)) u_r_slice (
+    vpu_slice #(.WIDTH(135), .RESET_MASK(135'h7)) u_r_slice (
         .clk       (port_clk),
         .rst_n     (rst_n),
         .block     (1'b0),

@@ -50,8 +50,8 @@ module vpu_cluster (
     output wire [31:0]  ring_out_data,
     input  wire         scan_en,
     input  wire         test_mode,
-    input  wire [91:0]  scan_in,
-    output wire [91:0]  scan_out
+    input  wire [93:0]  scan_in,
+    output wire [93:0]  scan_out
 );
 
     wire          core_reset_n;
@@ -96,6 +96,7 @@ module vpu_cluster (
 
     wire          axi_busy;
     wire          axi_slverr;
+    wire          l1_conflict;
 
     wire          ring_request;
     wire          ring_acknowledge;
@@ -162,7 +163,7 @@ module vpu_cluster (
                 .out_data  ({engine_issue_instr[32*e+31:32*e], engine_issue_rs1[32*e+31:32*e], engine_issue_rs2[32*e+31:32*e], engine_issue_tag[4*e+3:4*e]})
             );
 
-            vpu_slice #(.WIDTH(37)) u_result_slice (
+            vpu_slice #(.WIDTH(37), .RESET_MASK(37'h1)) u_result_slice (
                 .clk       (clk),
                 .rst_n     (core_logic_reset_n),
                 .block     (1'b0),
@@ -308,6 +309,7 @@ module vpu_cluster (
         .clk            (clk),
         .rst_n          (core_logic_reset_n),
         .test_mode      (test_mode),
+        .conflict       (l1_conflict),
         .req_valid      (l1_req_valid),
         .req_ready      (l1_req_ready),
         .req_write      (l1_req_write),
@@ -454,6 +456,7 @@ module vpu_cluster (
         .engine_illegal (engine_illegal),
         .axi_busy       (axi_busy),
         .axi_slverr     (axi_slverr),
+        .l1_conflict    (l1_conflict),
         .access         (reg_access),
         .access_write   (reg_write),
         .access_addr    (reg_addr),
@@ -463,6 +466,6 @@ module vpu_cluster (
     );
 
     // the top's own chains are stitched in the layout
-    assign scan_out[91:80] = 12'd0;
+    assign scan_out[93:80] = 14'd0;
 
 endmodule

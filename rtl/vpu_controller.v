@@ -211,7 +211,8 @@ module vpu_controller (
     wire [36:0] slice_out;
 
     vpu_slice #(
-        .WIDTH (37)
+        .WIDTH      (37),
+        .RESET_MASK (37'h10_0000_0000)
     ) u_result_slice (
         .clk       (clk),
         .rst_n     (rst_n),

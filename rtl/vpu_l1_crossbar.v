@@ -11,6 +11,7 @@ module vpu_l1_crossbar (
     output reg  [4:0]    rsp_valid,
     output reg  [319:0]  rsp_data,
     output reg           axi_write_done,
+    output wire          conflict,
     output wire [15:0]   bank_access,
     output wire [15:0]   bank_write,
     output wire [15:0]   bank_merge,
@@ -171,6 +172,9 @@ module vpu_l1_crossbar (
             assign head_ready[r] = (granted[r] & ~head_partial[r]) | released[r];
         end
     endgenerate
+
+    // a head that waits while its bank serves another requester
+    assign conflict = |(head_valid & ~granted & ~released);
 
     // read responses, a fixed two edges after the grant
     integer k;

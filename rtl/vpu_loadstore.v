@@ -174,7 +174,8 @@ module vpu_loadstore (
     wire [84:0] slice_out;
 
     vpu_slice #(
-        .WIDTH (85)
+        .WIDTH      (85),
+        .RESET_MASK ({1'b1, 84'd0})
     ) u_request_slice (
         .clk       (unit_clk),
         .rst_n     (rst_n),

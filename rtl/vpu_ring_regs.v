@@ -8,6 +8,7 @@ module vpu_ring_regs (
     input  wire [3:0]  engine_illegal,
     input  wire        axi_busy,
     input  wire        axi_slverr,
+    input  wire        l1_conflict,
     input  wire        access,
     input  wire        access_write,
     input  wire [9:0]  access_addr,
@@ -31,6 +32,8 @@ module vpu_ring_regs (
     reg  [3:0]   illegal_sample;
     reg          axi_idle_sample;
     reg          slverr_sample;
+    reg          conflict_sample;
+    reg  [31:0]  conflict_count;
     reg  [4:0]   error_flags;
     reg  [31:0]  scratch;
     reg          counters_run;
@@ -53,12 +56,14 @@ module vpu_ring_regs (
             illegal_sample  <= 4'h0;
             axi_idle_sample <= 1'b1;
             slverr_sample   <= 1'b0;
+            conflict_sample <= 1'b0;
         end else begin
             idle_sample     <= engine_idle;
             dotp_sample     <= engine_dotp;
             illegal_sample  <= engine_illegal;
             axi_idle_sample <= ~axi_busy;
             slverr_sample   <= axi_slverr;
+            conflict_sample <= l1_conflict;
         end
     end
 
@@ -113,6 +118,13 @@ module vpu_ring_regs (
         end
     endgenerate
 
+    always @(posedge counter_clk) begin
+        if (!rst_n || clear_counters)
+            conflict_count <= 32'd0;
+        else if (counters_run)
+            conflict_count <= conflict_count + {31'd0, conflict_sample};
+    end
+
     // read mux
     always @(*) begin
         mapped   = 1'b1;
@@ -132,6 +144,7 @@ module vpu_ring_regs (
             10'h00D: selected = counters[191:160];
             10'h00E: selected = counters[223:192];
             10'h00F: selected = counters[255:224];
+            10'h010: selected = conflict_count;
             default: mapped = 1'b0;
         endcase
     end

@@ -1,5 +1,6 @@
 module vpu_slice #(
-    parameter WIDTH = 32
+    parameter             WIDTH      = 32,
+    parameter [WIDTH-1:0] RESET_MASK = {WIDTH{1'b0}}
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -36,8 +37,11 @@ module vpu_slice #(
         end
     end
 
+    // payload bits in RESET_MASK are control qualifiers and clear in reset, so they are never unknown
     always @(posedge clk) begin
-        if (!main_valid || drain)
+        if (!rst_n)
+            main_data <= main_data & ~RESET_MASK;
+        else if (!main_valid || drain)
             main_data <= spare_valid ? spare_data : in_data;
         if (accept && main_valid && !drain && !spare_valid)
             spare_data <= in_data;
