@@ -1,0 +1,126 @@
+CHECKS_DIR ?= build/checks
+SIM_THREADS ?= 4
+CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
+
+# simulator: four states, the run folder holds its cache
+simulate = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(1)/cache
+
+.PHONY: check-fourstate check-fourstate-selftest check-scan-engine check-scan-cluster check-scan-selftest
+
+# four-state reset check: the cluster RTL from unknown state and from random state, and the
+# stitched engine netlist
+FOURSTATE_SEED ?= 1
+FOURSTATE_RANDOM_SEEDS ?= 1 2 3
+fourstate_rtl_sources = $(wildcard rtl/*.v) $(wildcard models/*.v)
+
+# $(call fourstate_rtl,RUN_DIR,SOURCES,SCENARIO,LOG,OPTIONS)
+fourstate_rtl = mkdir -p $(1) && { $(call simulate,$(1)) $(2) tests/fourstate/tb_fourstate.sv --top tb_fourstate \
+	--seed $(FOURSTATE_SEED) +scenario=$(3) $(5) > $(1)/$(4).log 2>&1; status=$$?; \
+	grep -E '^unknown|unknown \(|active in|not up|did not|ring read|result [0-9]|four-state|rror' $(1)/$(4).log | head -40; \
+	test $$status -eq 0 && grep -q '^four-state $(3): PASS' $(1)/$(4).log; }
+
+# A random start stands for the state that a scan shift leaves in every flop.
+random_start = --two-state=random:$(1) --two-state-module vpu_cluster
+
+# $(call fourstate_netlist,RUN_DIR,NETLIST,SCENARIO)
+fourstate_netlist = mkdir -p $(1) && { test -s $(2) || { echo "four-state engine netlist: FAIL: no netlist $(2)"; exit 1; }; } && \
+	tests/scan/cell_models.sh $(CELL_MODEL_DIR) $(1)/cells && \
+	{ $(call simulate,$(1)) -nospecify -f $(1)/cells/cells.f models/fakeregfile_64x64.v $(2) tests/fourstate/tb_engine_fourstate.sv \
+	--top tb_engine_fourstate --seed $(FOURSTATE_SEED) +scenario=$(3) > $(1)/$(3).log 2>&1; status=$$?; \
+	grep -E '^unknown|unknown \(|active in|not up|did not|four-state|scan_out|rror' $(1)/$(3).log | head -40; \
+	test $$status -eq 0 && grep -q '^four-state engine netlist $(3): PASS' $(1)/$(3).log; }
+
+check-fourstate:
+	@failed=0; \
+	for scenario in power_on after_shift; do \
+		echo "== cluster RTL from unknown state, $$scenario"; \
+		( $(call fourstate_rtl,$(CHECKS_DIR)/fourstate,$(fourstate_rtl_sources),$$scenario,$$scenario) ) || failed=1; \
+		for seed in $(FOURSTATE_RANDOM_SEEDS); do \
+			echo "== cluster RTL from random state $$seed, $$scenario"; \
+			( $(call fourstate_rtl,$(CHECKS_DIR)/fourstate,$(fourstate_rtl_sources),$$scenario,$${scenario}_random$$seed,$(call random_start,$$seed)) ) || failed=1; \
+		done; \
+	done; \
+	for scenario in after_shift power_on; do \
+		echo "== engine netlist build/engine/4_place.v, $$scenario"; \
+		( $(call fourstate_netlist,$(CHECKS_DIR)/fourstate_engine,build/engine/4_place.v,$$scenario) ) || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "four-state check: PASS"; else echo "four-state check: FAIL"; exit 1; fi
+
+# Each patched copy must fail with its own message, which the unpatched RTL never gives: a
+# slice without its valid reset leaves a valid output unknown, and a root clock gate that
+# reset does not open leaves a stale vtype in an idle engine.
+fourstate_bugs := slice_reset_removed:^unknown:.result_valid root_gate_reset_removed:result.0.is
+fourstate_copy := $(CHECKS_DIR)/fourstate_selftest
+
+check-fourstate-selftest:
+	@failed=0; \
+	for entry in $(fourstate_bugs); do \
+		bug=$${entry%%:*}; expected=$${entry#*:}; copy=$(fourstate_copy)/$$bug; \
+		rm -rf $$copy && mkdir -p $$copy && cp -r rtl models $$copy/ && \
+		patch -s -p1 -d $$copy < tests/fourstate/$$bug.patch || { echo "$$bug: the patch does not apply"; failed=1; continue; }; \
+		if ( $(call fourstate_rtl,$$copy,$$copy/rtl/*.v $$copy/models/*.v,power_on,power_on) ) > $$copy/check.log 2>&1; then \
+			echo "$$bug: the check passed the RTL with tests/fourstate/$$bug.patch applied"; failed=1; \
+		elif grep -Eq "$$expected" $$copy/check.log; then \
+			echo "$$bug: caught: $$(grep -Eh "$$expected" $$copy/check.log | head -1)"; \
+		else \
+			tail -10 $$copy/check.log; echo "$$bug: the check failed, but without '$$expected'"; failed=1; \
+		fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "four-state self-test: PASS"; else echo "four-state self-test: FAIL"; exit 1; fi
+
+# scan shift through every chain of a level's stitched netlist
+# $(call scan_shift,TOP,NETLIST,CHAIN_LIST,CHAINS,RUN_DIR,MORE_SOURCES)
+scan_shift = mkdir -p $(5) && \
+	{ test -s $(2) || { echo "scan shift: FAIL: no netlist $(2)"; exit 1; }; } && \
+	{ test -f $(3) || { echo "scan shift: FAIL: no chain list $(3)"; exit 1; }; } && \
+	tests/scan/cell_models.sh $(CELL_MODEL_DIR) $(5)/cells && \
+	python3 tests/scan/scan_chains.py --top $(1) --netlist $(2) --chains $(3) --expect $(4) \
+		--out $(5)/chains.svh --instance $(5)/dut_instance.svh && \
+	{ $(call simulate,$(5)) -nospecify +incdir+$(5) -f $(5)/cells/cells.f $(6) $(2) tests/scan/tb_scan.sv \
+		--top tb_scan +seed=$(SCAN_SEED) > $(5)/sim.log 2>&1; status=$$?; \
+		grep -E '^chain |scan shift|rror' $(5)/sim.log | head -60; \
+		test $$status -eq 0 && grep -q '^scan shift: PASS' $(5)/sim.log; }
+
+SCAN_SEED ?= 1
+
+check-scan-engine:
+	$(call scan_shift,vpu_engine,build/engine/4_place.v,build/engine/scan_chains.txt,0-19,$(CHECKS_DIR)/scan_engine,models/fakeregfile_64x64.v)
+
+# The engines are hard blocks in the top's netlist, so only the top's own chains are shifted here.
+check-scan-cluster: $(CHECKS_DIR)/scan_cluster/vpu_engine_stub.v
+	$(call scan_shift,vpu_cluster,build/cluster/4_place.v,build/cluster/scan_chains.txt,80-91,$(CHECKS_DIR)/scan_cluster,models/fakeram_256x64.v $(CHECKS_DIR)/scan_cluster/vpu_engine_stub.v)
+
+$(CHECKS_DIR)/scan_cluster/vpu_engine_stub.v: rtl/vpu_engine.v tests/scan/block_stub.py
+	mkdir -p $(@D)
+	python3 tests/scan/block_stub.py rtl/vpu_engine.v vpu_engine $@
+
+# Each bad case must fail with its own message: a chain one flop short and its neighbour one
+# long, two chains merged past the limit, a chain missing, two links swapped between chains.
+# The odd case is a good one that must pass: a flop moved between two chains in the netlist
+# and the list alike, so that both chains have odd length and invert.
+scan_cases := $(CHECKS_DIR)/scan_selftest
+scan_bad_cases := wrong_length:wrong.length over_limit:over.the.limit missing_chain:missing.from swapped_links:mismatch
+
+check-scan-selftest:
+	@test -s build/engine/4_place.v || { echo "scan self-test: FAIL: no netlist build/engine/4_place.v"; exit 1; }
+	mkdir -p $(scan_cases)
+	python3 tests/scan/bad_cases.py --chains build/engine/scan_chains.txt --netlist build/engine/4_place.v --out $(scan_cases)
+	@failed=0; \
+	for entry in $(scan_bad_cases); do \
+		case_name=$${entry%%:*}; expected=$${entry#*:}; run=$(scan_cases)/$$case_name; \
+		netlist=build/engine/4_place.v; test -f $$run/4_place.v && netlist=$$run/4_place.v; \
+		if ( $(call scan_shift,vpu_engine,$$netlist,$$run/scan_chains.txt,0-19,$$run/run,models/fakeregfile_64x64.v) ) > $$run/check.log 2>&1; then \
+			echo "$$case_name: the check passed a bad input"; failed=1; \
+		elif grep -Eq "$$expected" $$run/check.log; then \
+			echo "$$case_name: rejected as expected: $$(grep -Eh "$$expected" $$run/check.log | head -1)"; \
+		else \
+			echo "$$case_name: failed without the expected message '$$expected'"; tail -5 $$run/check.log; failed=1; \
+		fi; \
+	done; \
+	run=$(scan_cases)/odd_chains; \
+	if ( $(call scan_shift,vpu_engine,$$run/4_place.v,$$run/scan_chains.txt,0-19,$$run/run,models/fakeregfile_64x64.v) ) > $$run/check.log 2>&1; then \
+		echo "odd_chains: passed as expected: $$(grep -h 'inverts 1' $$run/check.log | head -2 | tr '\n' ' ')"; \
+	else \
+		echo "odd_chains: the check rejected a good input"; grep -E 'error|FAIL|: [a-z ]+$$' $$run/check.log | grep -v ': ok$$' | head -5; failed=1; \
+	fi; \
+	if [ $$failed -eq 0 ]; then echo "scan self-test: PASS"; else echo "scan self-test: FAIL"; exit 1; fi
