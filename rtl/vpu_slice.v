@@ -41,7 +41,7 @@ module vpu_slice #(
     always @(posedge clk) begin
         if (!rst_n)
             main_data <= main_data & ~RESET_MASK;
-        else if (!main_valid || drain)
+        else if ((!main_valid || drain) && (spare_valid || accept))
             main_data <= spare_valid ? spare_data : in_data;
         if (accept && main_valid && !drain && !spare_valid)
             spare_data <= in_data;

@@ -71,8 +71,8 @@ module tb_fourstate;
     wire  [31:0]  ring_out_data;
     logic         scan_en;
     logic         test_mode;
-    logic [91:0]  scan_in;
-    wire  [91:0]  scan_out;
+    logic [93:0]  scan_in;
+    wire  [93:0]  scan_out;
 
     always #(CORE_PERIOD / 2) clk = ~clk;
 
