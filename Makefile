@@ -8,15 +8,16 @@ RTL_DIR ?= rtl
 SDC_DIR ?= constraints
 RULES_SCRIPT ?= flow/rules/yield_rules.tcl
 
-# slow corner libraries, RVT first: it gives the flops and clock buffers
+# libraries of one corner (SS, TT or FF), RVT first: it gives the flops and clock buffers
 VT_FLAVOURS ?= R L
 vt_name = $(if $(filter R,$(1)),RVT,$(if $(filter L,$(1)),LVT,SLVT))
-slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
-SLOW_LIBS := $(foreach flavour,$(VT_FLAVOURS),$(call slow_libs,$(call vt_name,$(flavour))))
+flavour_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+corner_libs = $(foreach flavour,$(VT_FLAVOURS),$(call flavour_libs,$(call vt_name,$(flavour)),$(1)))
+SLOW_LIBS := $(call corner_libs,SS)
 
 # Plain flops without a scan twin, asynchronous and falling-edge flops, latches and the
 # scan flops themselves stay out of synthesis, so every flop can be swapped to SDFH later.
@@ -27,7 +28,8 @@ SDC_HELPER_DIR ?= /opt/signoff
 
 export PLATFORM_DIR SLOW_LIBS DONT_USE_CELLS VT_FLAVOURS THREADS SDC_HELPER_DIR
 
-RTL_SOURCES = $(filter-out $(RTL_DIR)/clock_gate.v,$(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.sv)) flow/cells/clock_gate.v
+RTL_FILES = $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.sv)
+RTL_SOURCES = $(filter-out $(RTL_DIR)/clock_gate.v,$(RTL_FILES)) flow/cells/clock_gate.v
 
 # content stamps: a stage reruns only when the hash of its inputs and settings changes
 stamp = mkdir -p $(@D); { echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new; \
@@ -42,17 +44,21 @@ engine_macro_lefs := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 engine_macro_libs := $(LIB_DIR)/fakeregfile_64x64.lib
 engine_blackboxes :=
 
-# cluster: the engine is a hardened block, read by its abstract and timing view
+# cluster: the engine is a hardened block, read by its abstract and its slow timing view
 cluster_top := vpu_cluster
 cluster_macro_lefs := $(PLATFORM_DIR)/lef/fakeram_256x64.lef build/engine/vpu_engine.lef
-cluster_macro_libs := $(LIB_DIR)/fakeram_256x64.lib
+cluster_macro_libs := $(LIB_DIR)/fakeram_256x64.lib build/engine/vpu_engine_slow.lib
 cluster_blackboxes := vpu_engine
 
-define level_rules
-$(1)_env = LEVEL=$(1) SDC=$(SDC_DIR)/$$($(1)_top).func.sdc MACRO_LEFS="$$($(1)_macro_lefs)" MACRO_LIBS="$$($(1)_macro_libs)"
+# fixed outlines as "WIDTH HEIGHT" in um; left empty, the floorplan derives the outline from the netlist
+engine_die_size ?=
+cluster_die_size ?=
 
-build/$(1)/synth.stamp: FORCE
-	@$$(call stamp,$$(RTL_SOURCES) $(SDC_DIR)/$$($(1)_top).func.sdc tools/synth.tcl tools/tools.mk,$$(SLOW_LIBS) $$(DONT_USE_CELLS) $$($(1)_blackboxes) $$($(1)_macro_libs))
+define level_rules
+$(1)_env = LEVEL=$(1) SDC=$(SDC_DIR)/$$($(1)_top).func.sdc MACRO_LEFS="$$($(1)_macro_lefs)" MACRO_LIBS="$$($(1)_macro_libs)" DIE_SIZE="$$($(1)_die_size)"
+
+build/$(1)/synth.stamp: $$(filter build/%,$$($(1)_macro_libs)) FORCE
+	@$$(call stamp,$$(RTL_SOURCES) $(SDC_DIR)/$$($(1)_top).func.sdc tools/synth.tcl tools/tools.mk $$(filter build/%,$$($(1)_macro_libs)),$$(SLOW_LIBS) $$(DONT_USE_CELLS) $$($(1)_blackboxes) $$($(1)_macro_libs))
 
 build/$(1)/synth.v: build/$(1)/synth.stamp
 	MACRO_LIBS="$$($(1)_macro_libs)" SYNTH_BLACKBOXES="$$($(1)_blackboxes)" \
@@ -64,8 +70,8 @@ build/$(1)/yield_rules.stamp: FORCE
 build/$(1)/yield_rules.tcl: build/$(1)/yield_rules.stamp
 	LEVEL=$(1) OUT=$$@ $$(call layout,$(RULES_SCRIPT),build/$(1)/yield_rules.log)
 
-build/$(1)/1_floorplan.stamp: build/$(1)/synth.v $$(filter build/%,$$($(1)_macro_lefs)) FORCE
-	@$$(call stamp,build/$(1)/synth.v flow/common.tcl flow/$(1)/floorplan.tcl $(SDC_DIR)/$$($(1)_top).func.sdc $$(filter build/%,$$($(1)_macro_lefs)),$$($(1)_env))
+build/$(1)/1_floorplan.stamp: build/$(1)/synth.v $$(filter build/%,$$($(1)_macro_lefs) $$($(1)_macro_libs)) FORCE
+	@$$(call stamp,build/$(1)/synth.v flow/common.tcl flow/$(1)/floorplan.tcl $(SDC_DIR)/$$($(1)_top).func.sdc $$(filter build/%,$$($(1)_macro_lefs) $$($(1)_macro_libs)),$$($(1)_env))
 
 build/$(1)/1_floorplan.odb: build/$(1)/1_floorplan.stamp
 	$$($(1)_env) $$(call layout,flow/$(1)/floorplan.tcl,build/$(1)/1_floorplan.log)
@@ -109,8 +115,47 @@ $(eval $(call level_rules,cluster))
 build/engine/vpu_engine.lef: build/engine/4_place.odb flow/engine/abstract.tcl
 	$(engine_env) $(call layout,flow/engine/abstract.tcl,build/engine/abstract.log)
 
-.PHONY: abstract-engine ci-flow
+# The timing views are written without the input driving cells, which would otherwise be counted into
+# every arc and hide hold at the top. Each corner runs in a session of its own, so that no view takes
+# the clock-to-output delays of another corner.
+build/engine/vpu_engine.views.sdc: $(SDC_DIR)/vpu_engine.func.sdc
+	{ echo "# written by make from $< without its set_driving_cell lines"; grep -v '^set_driving_cell' $<; } > $@
+
+corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+engine_views := $(foreach corner,slow typical fast,build/engine/vpu_engine_$(corner).lib)
+
+$(engine_views): build/engine/vpu_engine_%.lib: build/engine/4_place.odb build/engine/vpu_engine.views.sdc flow/engine/timing_model.tcl
+	$(engine_env) SDC=build/engine/vpu_engine.views.sdc CORNER=$* CORNER_LIBS="$(call corner_libs,$(call corner_code,$*))" \
+	$(call layout,flow/engine/timing_model.tcl,build/engine/timing_model_$*.log)
+
+# static drop of the top's grid at placement
+build/cluster/ir.txt: build/cluster/4_place.odb flow/cluster/ir.tcl
+	$(cluster_env) $(call layout,flow/cluster/ir.tcl,build/cluster/ir.log)
+
+.PHONY: abstract-engine views-engine ir-cluster ci-flow ci-flow-selftest equiv-engine check-floorplan-engine check-floorplan-selftest
 abstract-engine: build/engine/vpu_engine.lef
+views-engine: build/engine/vpu_engine.lef $(engine_views)
+ir-cluster: build/cluster/ir.txt
 
 # continuous integration: the engine through global placement, then the flow's own checks
 ci-flow: build/engine/checks.txt
+
+# The checks must reject the bad cases: a constraint that matches nothing, an unconstrained endpoint,
+# a macro moved onto another and left unfixed, and a cell off its supply.
+flow_bad := tests/cases/flow_bad
+ci-flow-selftest: build/engine/4_place.odb
+	OUT_DIR=build/flowdev/flow_bad LAYOUT_COMMAND="$(layout_command)" $(engine_env) $(flow_bad)/run.sh
+
+# equivalence of the placed, stitched engine netlist with the RTL
+build/engine/equiv.txt: build/engine/4_place.odb $(RTL_FILES) flow/cells/clock_gate.v tools/equiv.sh
+	$(call check_equivalence,vpu_engine,build/engine,build/engine/4_place.v,$(RTL_SOURCES),$(engine_macro_libs),clk,$(RTL_DIR)/clock_gate.v flow/cells/clock_gate.v)
+
+equiv-engine: build/engine/equiv.txt
+
+# floorplan and scan targets of the placed engine
+check-floorplan-engine: build/engine/4_place.odb
+	LEVEL=engine FLOORPLAN_DEF=build/engine/4_place.def MACRO_LEFS="$(engine_macro_lefs)" \
+	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+check-floorplan-selftest:
+	scripts/check_floorplan_selftest.sh

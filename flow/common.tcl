@@ -1,7 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set level $::env(LEVEL)
 set top [dict get {engine vpu_engine cluster vpu_cluster} $level]
-set build build/$level
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set_thread_count $::env(THREADS)
 
 # kit and macro views
@@ -12,7 +12,9 @@ foreach flavour $::env(VT_FLAVOURS) {
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+# slow corner, unless the session asks for another
+set cell_libs [expr {[info exists ::env(CORNER_LIBS)] ? $::env(CORNER_LIBS) : $::env(SLOW_LIBS)}]
+foreach lib [concat $cell_libs $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 set_dont_use $::env(DONT_USE_CELLS)
@@ -26,6 +28,9 @@ set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set macro_halo 2.0
+
+# A fixed outline, as die width and height in um, replaces the one derived from the netlist.
+set die_size [expr {[info exists ::env(DIE_SIZE)] ? $::env(DIE_SIZE) : ""}]
 
 # placement
 set placement_density 0.62
@@ -96,8 +101,9 @@ proc report_stage_timing {name} {
     close $report
     report_worst_slack -max
     report_tns
-    report_checks -path_delay max -group_path_count 5 -format end
-    report_checks -path_delay max
+    report_checks -path_delay max -group_path_count 10 -format end
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+        > $::build/$name.paths.txt
 }
 
 proc apply_yield_rules {} {
@@ -108,21 +114,21 @@ proc apply_yield_rules {} {
 # between two blocked tracks. The grid generator puts no via on such a wire, so these
 # supply straps, their vias and the supply pins are drawn here: for each supply a group of
 # three wires on the tracks between two reserved ones, joined by single-cut vias to the
-# same supply's shapes on the layer below (straps and block pins). Two cuts closer than
-# the cut spacing are never both drawn, so the middle wire's vias are set aside along it.
-proc draw_supply_groups {layer_name group_pitch below_name via_name} {
+# same supply's shapes (straps and block pins) on each layer of connections, a list of
+# layer, via and cut pitch in um. Two cuts closer than the cut pitch are never both drawn,
+# so the middle wire's vias are set aside along it. The wires are the level's supply pins
+# unless a grid above them carries the pins.
+proc draw_supply_groups {layer_name group_pitch connections {with_pins 1}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set layer [$tech findLayer $layer_name]
-    set below [$tech findLayer $below_name]
-    set via [$tech findVia $via_name]
     set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
     set track_pitch [$layer getPitch]
     set half_width [expr {[$layer getWidth] / 2}]
     set cut 32
-    set clearance [expr {$cut + 34}]
-    set group_pitch [expr {round($group_pitch * [$block getDbUnitsPerMicron])}]
+    set group_pitch [expr {round($group_pitch * $dbu)}]
 
     set reserved {}
     foreach obstruction [$block getObstructions] {
@@ -143,27 +149,32 @@ proc draw_supply_groups {layer_name group_pitch below_name via_name} {
     foreach net_name {VSS VDD} group_start {0 4} {
         set net [$block findNet $net_name]
 
-        # targets on the layer below, as {across_low across_high along_low along_high}
+        # targets on the joined layers, as {via clearance x_min y_min x_max y_max}
         set targets {}
-        foreach wire [$net getSWires] {
-            foreach box [$wire getWires] {
-                if {![$box isVia] && [$box getTechLayer] eq $below} {
-                    lappend targets [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        foreach {target_name via_name cut_pitch} $connections {
+            set target_layer [$tech findLayer $target_name]
+            set via [$tech findVia $via_name]
+            set clearance [expr {round($cut_pitch * $dbu)}]
+            foreach wire [$net getSWires] {
+                foreach box [$wire getWires] {
+                    if {![$box isVia] && [$box getTechLayer] eq $target_layer} {
+                        lappend targets [list $via $clearance [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
                 }
             }
-        }
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            if {![[$inst getMaster] isBlock]} {
-                continue
-            }
-            set transform [$inst getTransform]
-            foreach pin [[$term getMTerm] getMPins] {
-                foreach box [$pin getGeometry] {
-                    if {[$box getTechLayer] eq $below} {
-                        set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                        $transform apply $rect
-                        lappend targets [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                if {![[$inst getMaster] isBlock]} {
+                    continue
+                }
+                set transform [$inst getTransform]
+                foreach pin [[$term getMTerm] getMPins] {
+                    foreach box [$pin getGeometry] {
+                        if {[$box getTechLayer] eq $target_layer} {
+                            set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                            $transform apply $rect
+                            lappend targets [list $via $clearance [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                        }
                     }
                 }
             }
@@ -171,12 +182,14 @@ proc draw_supply_groups {layer_name group_pitch below_name via_name} {
 
         set wire [odb::dbSWire_create $net ROUTED]
         set term [$block findBTerm $net_name]
-        if {$term eq "NULL"} {
+        if {$with_pins && $term eq "NULL"} {
             set term [odb::dbBTerm_create $net $net_name]
         }
-        $term setIoType INOUT
-        $term setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
-        set cuts {}
+        if {$with_pins} {
+            $term setIoType INOUT
+            $term setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
+        }
+        set cuts [dict create]
         foreach reserved_position $reserved {
             if {($reserved_position - [lindex $reserved 0]) % $group_pitch != 0} {
                 continue
@@ -192,12 +205,14 @@ proc draw_supply_groups {layer_name group_pitch below_name via_name} {
                     set strap [list [expr {$centre - $half_width}] $start [expr {$centre + $half_width}] $end]
                 }
                 odb::dbSBox_create $wire $layer {*}$strap STRIPE
-                set pin [odb::dbBPin_create $term]
-                odb::dbBox_create $pin $layer {*}$strap
-                $pin setPlacementStatus FIRM
+                if {$with_pins} {
+                    set pin [odb::dbBPin_create $term]
+                    odb::dbBox_create $pin $layer {*}$strap
+                    $pin setPlacementStatus FIRM
+                }
 
                 foreach target $targets {
-                    lassign $target x_min y_min x_max y_max
+                    lassign $target via clearance x_min y_min x_max y_max
                     if {$horizontal} {
                         lassign [list $y_min $y_max $x_min $x_max] across_min across_max along_min along_max
                     } else {
@@ -209,7 +224,7 @@ proc draw_supply_groups {layer_name group_pitch below_name via_name} {
                     set shift [expr {min(50, ($along_max - $along_min) / 2 - $cut / 2)}]
                     set along [expr {($along_min + $along_max) / 2 + ($track == 2 ? $shift : -$shift)}]
                     set clear 1
-                    foreach placed $cuts {
+                    foreach placed [expr {[dict exists $cuts $via] ? [dict get $cuts $via] : {}}] {
                         if {abs([lindex $placed 0] - $centre) < $clearance && abs([lindex $placed 1] - $along) < $clearance} {
                             set clear 0
                             break
@@ -218,7 +233,7 @@ proc draw_supply_groups {layer_name group_pitch below_name via_name} {
                     if {!$clear} {
                         continue
                     }
-                    lappend cuts [list $centre $along]
+                    dict lappend cuts $via [list $centre $along]
                     if {$horizontal} {
                         odb::dbSBox_create $wire $via $along $centre STRIPE
                     } else {

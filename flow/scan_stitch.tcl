@@ -114,6 +114,12 @@ proc stitch_scan_chains {ports report_file} {
         }
     }
 
+    dict for {clock numbers} $ports {
+        if {![dict exists $flops $clock]} {
+            error "no scan flop on clock $clock for chains $numbers"
+        }
+    }
+
     set report [open $report_file w]
     dict for {clock members} $flops {
         if {![dict exists $ports $clock]} {

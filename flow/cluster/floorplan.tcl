@@ -2,23 +2,34 @@ source flow/common.tcl
 load_design
 timing_setup
 
-# outline from the engine abstract: port strip, two engine columns with channels, L1 column;
-# the height follows from a width 1.25 times the height
+# outline from the engine abstract, unless it is fixed: port strip, two engine columns with
+# channels, L1 column; the height follows from a width 1.25 times the height
 set engine [[ord::get_db] findMaster vpu_engine]
 set engine_width [expr {[$engine getWidth] / 1000.0}]
 set engine_height [expr {[$engine getHeight] / 1000.0}]
 set port_strip 15.12
-set channel 12.0
+# The engines snap to the track grid when placed, which widened 12 um channels to 12.024 um,
+# so the channels are whole rows under 12 um.
+set channel [expr {floor(12.0 / $row_height) * $row_height}]
 set bank_width 16.72
 set bank_height 42.0
 set l1_column [expr {3 * $bank_height + 1.08}]
 set margin 1.08
-set core_width [expr {ceil(($port_strip + 2 * $engine_width + 2 * $channel + $l1_column) / 0.192) * 0.192}]
-set rows [expr {int(ceil($core_width / 1.25 / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "cluster die %.3f x %.3f um" $die_width $die_height]
+if {$die_size eq ""} {
+    set core_width [expr {ceil(($port_strip + 2 * $engine_width + 2 * $channel + $l1_column) / 0.192) * 0.192}]
+    set rows [expr {int(ceil($core_width / 1.25 / $row_height))}]
+    set core_height [expr {$rows * $row_height}]
+    set die_width [expr {$core_width + 2 * $margin}]
+    set die_height [expr {$core_height + 2 * $margin}]
+    set outline derived
+} else {
+    lassign $die_size die_width die_height
+    set core_width [expr {floor(($die_width - 2 * $margin) / 0.192 + 1e-6) * 0.192}]
+    set rows [expr {int(floor(($die_height - 2 * $margin) / $row_height + 1e-6))}]
+    set core_height [expr {$rows * $row_height}]
+    set outline fixed
+}
+puts [format "cluster die %.3f x %.3f um (%s)" $die_width $die_height $outline]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

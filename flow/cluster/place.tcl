@@ -7,26 +7,18 @@ apply_yield_rules
 
 global_placement -timing_driven -density $placement_density
 
-# Twelve chains on scan_in[91:80], shared between the two clocks by their flop counts so
-# that no chain mixes clk and ring_clk flops.
-set numbers {}
-for {set bit 80} {$bit < 92} {incr bit} {
-    lappend numbers $bit
-}
-set ring_flops 0
-set all_flops 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr all_flops
-        if {[clock_root $inst] eq "ring_clk"} {
-            incr ring_flops
-        }
-    }
-}
-set ring_chains [expr {max(1, round(12.0 * $ring_flops / $all_flops))}]
-set chains [dict create \
-    clk [lrange $numbers 0 end-$ring_chains] \
-    ring_clk [lrange $numbers end-[expr {$ring_chains - 1}] end]]
+# The constraints time the last chain on ring_clk, so it holds the ring node's flops alone.
+# The core clock's flops share the chains from 80 up to it, because chains 0 to 79 pass
+# through the engines.
+set bits [lsort -integer [lmap port [get_ports scan_in*] {
+    regexp {\[(\d+)\]} [get_full_name $port] -> bit
+    set bit
+}]]
+set core_chains [lmap bit [lrange $bits 0 end-1] {
+    if {$bit < 80} continue
+    set bit
+}]
+set chains [dict create clk $core_chains ring_clk [lindex $bits end]]
 stitch_scan_chains $chains $build/scan_chains.txt
 
 estimate_parasitics -placement
@@ -37,3 +29,6 @@ check_placement -verbose
 report_stage_timing 4_place
 report_design_area
 save_stage 4_place
+
+# netlist for the equivalence check, without the tap cells
+write_verilog -remove_cells $tap_cell $build/4_place.v

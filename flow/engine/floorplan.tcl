@@ -2,7 +2,7 @@ source flow/common.tcl
 load_design
 timing_setup
 
-# outline from the netlist at 52% utilization and a height 1.41 times the width
+# outline from the netlist at 52% utilization and a height 1.41 times the width, unless it is fixed
 set utilization 0.52
 set aspect 1.41
 set block [ord::get_db_block]
@@ -25,14 +25,24 @@ foreach inst [$block getInsts] {
 # the scan flops are five sites wider than the plain ones they replace
 set scan_area [expr {$flop_count * 5 * $site_width * $row_height}]
 set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / 0.192) * 0.192}]
 set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "engine die %.3f x %.3f um, cells %.0f um2, scan %.0f um2, macros %.0f um2" \
-    $die_width $die_height $cell_area $scan_area $macro_area]
+if {$die_size eq ""} {
+    set rows [expr {int(ceil(sqrt($core_area * $aspect) / $row_height))}]
+    set core_height [expr {$rows * $row_height}]
+    set core_width [expr {ceil($core_area / $core_height / 0.192) * 0.192}]
+    set die_width [expr {$core_width + 2 * $margin}]
+    set die_height [expr {$core_height + 2 * $margin}]
+    set outline derived
+} else {
+    lassign $die_size die_width die_height
+    set rows [expr {int(floor(($die_height - 2 * $margin) / $row_height + 1e-6))}]
+    set core_height [expr {$rows * $row_height}]
+    set core_width [expr {floor(($die_width - 2 * $margin) / 0.192 + 1e-6) * 0.192}]
+    set outline fixed
+}
+puts [format "engine die %.3f x %.3f um (%s), cells %.0f um2, scan %.0f um2, macros %.0f um2, utilization %.1f%%" \
+    $die_width $die_height $outline $cell_area $scan_area $macro_area \
+    [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

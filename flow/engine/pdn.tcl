@@ -24,7 +24,7 @@ add_pdn_connect -grid regfile -layers {M4 M5}
 pdngen
 
 # M6 supply straps, also the supply pins: groups of three minimum-width wires
-draw_supply_groups M6 5.12 M5 VIA56
+draw_supply_groups M6 5.12 {M5 VIA56 0.066}
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -23,3 +23,6 @@ check_placement -verbose
 report_stage_timing 4_place
 report_design_area
 save_stage 4_place
+
+# netlist for the equivalence check, without the tap cells
+write_verilog -remove_cells $tap_cell $build/4_place.v
