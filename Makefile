@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/checks.mk
 
 SHELL := /bin/bash
 
