@@ -11,8 +11,10 @@
     "rtl/vpu_frontend.v",
     "rtl/vpu_l1_bank.v",
     "rtl/vpu_l1_crossbar.v",
+    "rtl/vpu_loadstore.v",
     "rtl/vpu_mx_add.v",
     "rtl/vpu_mx_align.v",
+    "rtl/vpu_mx_fp4.v",
     "rtl/vpu_mx_lane.v",
     "rtl/vpu_mx_lzc.v",
     "rtl/vpu_mx_place.v",
@@ -24,7 +26,8 @@
     "rtl/vpu_ring_crossing_ring.v",
     "rtl/vpu_ring_node.v",
     "rtl/vpu_ring_regs.v",
-    "rtl/vpu_slice.v"
+    "rtl/vpu_slice.v",
+    "rtl/vpu_slide.v"
   ],
   "inc": [],
   "clocks": [
@@ -58,19 +61,31 @@
       "models/fakeram_256x64.v",
       "tb/vpu_ref_pkg.sv",
       "tb/vpu_tb_pkg.sv",
+      "tb/vpu_core_agent.sv",
       "tb/axi_manager.sv",
       "tb/ring_master.sv",
-      "tb/vpu_core_agent.sv",
       "tb/tb_vpu_cluster.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/mx_numeric.hex",
+      "tests/cases/workload.hex"
     ],
     "seconds": 40,
     "plusargs": [
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=axi",
+      "+test=partial",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=latency",
+      "+test=idle",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/vpu_ref_pkg.sv",
