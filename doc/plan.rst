@@ -50,7 +50,24 @@ Core reset alone
   cluster pins comes from a pin-slice flip-flop that is cleared on the edge after the
   synchronized reset asserts, one cycle before the logic behind it is reset, and stays 0 until
   that logic has left reset. No transfer is therefore accepted on the edge where that logic
-  enters reset. The L1
+  enters reset.
+
+  ===== ==================================================================================
+  Edge  Core reset assertion, counting the first ``clk`` edge that samples ``rst_n`` low as 1
+  ===== ==================================================================================
+  1     first synchronizer stage captures the reset
+  2     synchronizer output asserts
+  3     pin-slice readies fall to 0; the top's reset register and the engines' reset
+        registers capture the reset; a transfer on this edge is still accepted and then
+        abandoned
+  4     the top's logic is reset; readies are 0 on this edge and on every edge while the
+        reset lasts; each engine's reset stage captures the reset
+  5     the engines' logic is reset
+  ===== ==================================================================================
+
+  The release follows the same sequence, so the top's logic leaves reset on the fourth edge
+  that samples ``rst_n`` high. The AXI port is ready from the next edge and each engine once
+  its register file is cleared. The L1
   contents are not cleared. The ring node keeps forwarding ring traffic, and the register
   block answers every ring access for this cluster with status ``CORE_RESET`` until the core
   domain has left reset. The core side of the ring crossing is reset by the ring reset
