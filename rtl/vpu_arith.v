@@ -296,11 +296,15 @@ module vpu_arith #(
     end
 
     // scale buffer update
+    // an entry written by the head's own beats stays until the head leaves the queue, because
+    // its later beats must still read the scales as they were before its first write
     generate
         for (k = 0; k < 2; k = k + 1) begin : g_scale
             wire chosen = fetch & (fetch_victim == k);
-            wire dropped = (write_event[0] & (write_event_row[5:1] == scale_tag[k])) |
-                           (write_event[1] & (write_event_row[11:7] == scale_tag[k]));
+            wire own_write = pop & (queue_vd[0] == scale_tag[k]);
+            wire dropped = (write_event[0] & ~write_enable[0] & (write_event_row[5:1] == scale_tag[k])) |
+                           (write_event[1] & ~write_enable[1] & (write_event_row[11:7] == scale_tag[k])) |
+                           own_write;
             always @(posedge clk) begin
                 if (!rst_n) begin
                     scale_valid[k] <= 1'b0;
