@@ -284,8 +284,10 @@ Read port Users
 Block scales are fetched in batches into a scale buffer in the arithmetic unit, which
 keeps up to two scale registers and tags them with the register number. Because ``vl`` is
 at most 16, only bytes 0 to 15 of a scale register are ever used, so a batch is the low half
-of the register and takes one port-2 read. An entry is dropped when its register is
-written. A ``vmxdotp`` whose scale register is already in the buffer needs no port-2 read.
+of the register and takes one port-2 read. An entry is dropped when its register is written
+by the load-store or slide unit, and when the arithmetic unit's instruction that writes it
+has issued its last beat, so an instruction whose ``vd`` is its own scale register keeps its
+scales to the end. A ``vmxdotp`` whose scale register is already in the buffer needs no port-2 read.
 A scale register named by the instruction at the head of the queue is read on port 2 as
 soon as it has no pending write, before the instruction is dispatched and ahead of its
 operand reads.
@@ -316,8 +318,17 @@ Issue to write-back latency
   The budget from the issue transfer at the cluster pin to the first accumulator write into
   the register macros is at most 12 cycles. The plan is 11: top slice 1, engine input
   register and predecode 1, decode and dispatch 1, register read 2, lane (M, T) 2,
-  accumulate 3, write 1. It holds for ``vmxdotp.vf`` and for ``vmxdotp.vv`` whose scale
-  registers have just been loaded.
+  accumulate 3, write 1. It holds for ``vmxdotp.vf`` (11 cycles) and for ``vmxdotp.vv``
+  whose scale registers have just been loaded (12 cycles, because its second scale read on
+  port 2 holds the first beat for one cycle).
+
+Dependent reads
+  A register written by the arithmetic unit releases its readers two cycles after the edge
+  that writes the macros, and one written by the load-store or slide unit three cycles after
+  it. A ``vmv.x.s`` dispatched at edge D reads port 2 at D+2 and offers its result at the
+  engine port from D+5. At the cluster pins a ``vmv.x.s`` issued right behind a
+  ``vmxdotp`` therefore returns its result 9 cycles after the ``vmxdotp``'s first
+  accumulator write, and a lone ``vmv.x.s`` returns it 10 cycles after its issue transfer.
 
 Load-store unit
 ~~~~~~~~~~~~~~~
