@@ -160,8 +160,10 @@ encoding is illegal. An illegal instruction has no effect and returns a result w
 ``result_error`` = 1 and data 0. It is also illegal to issue a vector instruction other than
 ``vsetvl*`` while ``vill`` is set, to write a read-only CSR (``csrrw*`` to it, or ``csrrs*``
 and ``csrrc*`` with a nonzero ``rs1`` field or immediate), to name an unknown CSR, to name
-an odd register for a register group of two, to overlap ``vd`` and ``vs2`` in a slide up, or
-to issue ``vmxdotp`` while ``vmxfmt`` = 3.
+an odd register for a register group of two, to overlap ``vd`` and ``vs2`` in a slide up, to
+let the ``vd`` of ``vmxdotp.ww`` or ``.wf`` overlap the upper register of a source pair (the
+rule of RVV 1.0 for narrowing instructions, section 5.2), or to issue ``vmxdotp`` while
+``vmxfmt`` = 3.
 
 vsetvl
   The supported ``vtype`` values have ``vsew`` 001 (SEW = 16) or 010 (SEW = 32),

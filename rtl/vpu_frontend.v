@@ -106,7 +106,10 @@ module vpu_frontend (
     wire dotp_odd = (~dotp_scalar & field_vss[0]) |
                     (dotp_wide & ~dotp_scalar & field_vs1[0]) |
                     (dotp_wide & field_vs2[0]);
-    wire dotp_ok = is_dotp & ~in_instr[31] & ~funct3[2] & ~dotp_odd;
+    // a narrowing destination may overlap only the lowest register of a source pair
+    wire dotp_overlap = dotp_wide & ((field_vd == (field_vs2 | 5'd1)) |
+                                     (~dotp_scalar & (field_vd == (field_vs1 | 5'd1))));
+    wire dotp_ok = is_dotp & ~in_instr[31] & ~funct3[2] & ~dotp_odd & ~dotp_overlap;
     wire [31:0] dotp_vs1_mask = dotp_scalar ? 32'd0 : dotp_wide ? (onehot_vs1 | (onehot_vs1 << 1)) : onehot_vs1;
     wire [31:0] dotp_vs2_mask = dotp_wide ? (onehot_vs2 | (onehot_vs2 << 1)) : onehot_vs2;
     wire [31:0] dotp_vss_mask = dotp_scalar ? onehot_vss : (onehot_vss | (onehot_vss << 1));

@@ -599,6 +599,9 @@ package vpu_ref_pkg;
       if (!scalar && vss % 2 != 0) return 0;
       if (widening && vs2 % 2 != 0) return 0;
       if (widening && !scalar && vs1 % 2 != 0) return 0;
+      // a narrowing destination may overlap a source pair only in its lowest register
+      if (widening && vd == vs2 + 1) return 0;
+      if (widening && !scalar && vd == vs1 + 1) return 0;
 
       // every source is read before vd is written
       for (int i = 0; i < 16; i++) begin
