@@ -1,0 +1,58 @@
+# Run as: klayout -zz -r flow/gds_merge.py -rd def_file=D -rd out_file=G -rd tech_file=LYT
+#   -rd lef_files="TECH.lef CELLS.lef ..." -rd gds_files="CELLS.gds ..." -rd black_boxes=REGEX
+import re
+import sys
+
+import klayout.db as db
+
+technology = db.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+config = options.lefdef_config
+
+# The technology file names its LEF relative to the DEF's folder, which would drop the vias of
+# a DEF read from elsewhere, so every LEF is given here by its full path.
+config.lef_files = lef_files.split()
+config.read_lef_with_def = False
+
+# Cells come from their GDS, never from LEF geometry: every cell of the DEF is read as an
+# empty reference and filled by the GDS files below.
+config.macro_resolution_mode = 2
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# A cell that an earlier file gave is kept, so a block's GDS brings no second copy of the
+# kit's cells. Empty references are always filled.
+gds_options = db.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+for gds_file in gds_files.split():
+    layout.read(gds_file, gds_options)
+
+# black boxes and cells without a layout
+missing = []
+black_box_pattern = re.compile(black_boxes) if black_boxes else None
+for cell in layout.each_cell():
+    if cell.cell_index() == top.cell_index():
+        continue
+    if cell.is_ghost_cell() or cell.is_empty():
+        if black_box_pattern and black_box_pattern.fullmatch(cell.name):
+            cell.ghost_cell = False
+        else:
+            missing.append(cell.name)
+if missing:
+    sys.stderr.write("gds merge: no layout for %s\n" % " ".join(sorted(missing)))
+    sys.exit(1)
+
+# cells of the libraries that the design does not use
+for cell in layout.top_cells():
+    if cell.cell_index() != top.cell_index():
+        layout.delete_cell_rec(cell.cell_index())
+
+if len(layout.top_cells()) != 1:
+    sys.stderr.write("gds merge: more than one top cell\n")
+    sys.exit(1)
+
+layout.write(out_file)
+print("gds merge: %s, top cell %s, %d cells below it" % (out_file, top.name, len(top.called_cells())))
