@@ -1,0 +1,23 @@
+Runs
+====
+
+One row for each run that decided something. Stage figures are the flow's own at the slow
+corner (ideal clocks up to placement, estimated wires to global routing, extracted wires
+from 7_final), and the sign-off rows are ``signoff run`` at SS, TT and FF. Hold is the
+worst of the fast corner in either mode. Area is that of the standard cells and macros.
+
+================================ ========= ======== =========== ========= ======== ========== ===== ===========
+Run                              Source    Level    Stage       WNS (ps)  TNS (ps) Hold (ps)  Overf. DRC  Area (um2)
+================================ ========= ======== =========== ========= ======== ========== ===== ===========
+first-synthesis (LANES 4)        279849f   engine   synthesis   not timed n/a      n/a        n/a   n/a   37,432 cells
+first-synthesis (LANES 2)        279849f   engine   synthesis   not timed n/a      n/a        n/a   n/a   28,591 cells
+placement on the real RTL        3ef86df   engine   4_place     +21.7     0        +1.4 ideal n/a   n/a   5,790
+placement on the real RTL        3ef86df   cluster  4_place     -122.7    -525.9   +29.3 ideal n/a  n/a   not recorded
+engine-first-route               b2965fd+  engine   sign-off    +42.6     0        +7.9       0     0     4,463 cells
+engine-port-buffers-shift-hold   b2965fd+  engine   7_final     +20.0     0        +4.9       0     0     not signed off
+engine-port-buffers-shift-hold   b2965fd+  engine   sign-off    +43.5     0        +8.2       0     0     4,464 cells
+engine rebuild after RTL fixes   69e425a   engine   7_final     +20.8     0        +10.0      0     0     see sign-off
+================================ ========= ======== =========== ========= ======== ========== ===== ===========
+
+A source marked ``+`` ran on that commit with the back-end scripts that the next commits
+added. The records of the runs are in this folder, named by date.
