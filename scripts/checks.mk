@@ -1,0 +1,135 @@
+include tools/rules.mk
+
+OWNCHECK_DIR ?= build/owncheck
+OWNCHECK_THREADS ?= 4
+OWNCHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+OWNCHECK_LIB_DIR = $(OWNCHECK_PLATFORM)/lib/NLDM
+
+.PHONY: check-rules-engine check-rules-cluster check-rules-selftest check-flat-timing check-flat-timing-selftest \
+	check-targets check-targets-selftest idle-power-engine idle-power-cluster
+
+# yield rules on the routed databases, read as DEF with the LEFs they were built with
+rules_macro_lefs_engine = $(OWNCHECK_PLATFORM)/lef/fakeregfile_64x64.lef
+rules_macro_lefs_cluster = $(OWNCHECK_PLATFORM)/lef/fakeram_256x64.lef build/engine/views/vpu_engine.lef
+
+# $(call check_rules,LEVEL)
+check_rules = mkdir -p $(OWNCHECK_DIR) && LEVEL=$(1) RULES_DEF=build/$(1)/final.def \
+	RULES_REPORT=build/$(1)/6_route.yield_rules.rpt MACRO_LEFS="$(rules_macro_lefs_$(1))" \
+	RULES_LISTING=$(OWNCHECK_DIR)/rules_$(1).list PLATFORM_DIR=$(OWNCHECK_PLATFORM) \
+	openroad -exit -no_init -threads $(OWNCHECK_THREADS) scripts/check_rules.tcl > $(OWNCHECK_DIR)/rules_$(1).log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)|^check_rules|^Error' $(OWNCHECK_DIR)/rules_$(1).log; \
+	grep -q '^check_rules $(1): [0-9]* passed, 0 failed' $(OWNCHECK_DIR)/rules_$(1).log && test $$status -eq 0
+
+check-rules-engine:
+	@$(call check_rules,engine)
+
+check-rules-cluster:
+	@$(call check_rules,cluster)
+
+# Each bad copy of the routed engine must fail on its own item: a trunk wire on M3, a cell
+# against a scan flop, a signal wire and a strap on a reserved track, and the inputs missing.
+check-rules-selftest:
+	OUT_DIR=$(OWNCHECK_DIR)/rules_bad THREADS=$(OWNCHECK_THREADS) PLATFORM_DIR=$(OWNCHECK_PLATFORM) tests/cases/rules_bad/run.sh
+
+# flat timing of the cluster with the four engine copies, one session for each mode and corner
+flat_libs = $(foreach flavour,R L,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(OWNCHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)VT_$(1)_nldm_*.lib*))) \
+	$(OWNCHECK_LIB_DIR)/fakeram_256x64.lib $(OWNCHECK_LIB_DIR)/fakeregfile_64x64.lib
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+flat_environment = FLAT_TOP=vpu_cluster FLAT_BLOCK=vpu_engine FLAT_INSTANCES="u_engine0 u_engine1 u_engine2 u_engine3" \
+	TOP_NETLIST=build/cluster/views/vpu_cluster.v TOP_SPEF=build/cluster/views/vpu_cluster.spef \
+	TOP_DEF=build/cluster/final.def BLOCK_DEF=build/engine/final.def \
+	BLOCK_NETLIST=build/engine/views/vpu_engine.v BLOCK_SPEF=build/engine/views/vpu_engine.spef \
+	FLAT_BLOCK_MACROS=fakeregfile_64x64
+
+# $(call flat_timing,ENVIRONMENT,LOG_DIR): every mode and corner, each in its own session
+flat_timing = mkdir -p $(2) && failed=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		log=$(2)/$$mode.$$corner.log; \
+		$(1) MODE=$$mode CORNER=$$corner \
+			sta -no_splash -exit -threads $(OWNCHECK_THREADS) scripts/check_flat_timing.tcl > $$log 2>&1 || failed=1; \
+		grep -E '^(PASS|FAIL) flat timing' $$log || { echo "FAIL flat timing $$mode $$corner: no verdict, see $$log"; tail -3 $$log; failed=1; }; \
+	done; done; \
+	if [ $$failed -eq 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL"; exit 1; fi
+
+check-flat-timing:
+	@$(call flat_timing,$(flat_environment) FLAT_SDC_DIR=constraints \
+		FLAT_LIBS_SS="$(call flat_libs,SS)" FLAT_LIBS_FF="$(call flat_libs,FF)",$(OWNCHECK_DIR)/flat_timing)
+
+# A small block placed twice in a small top: a net inside the block loaded to fail setup in
+# every copy, the top's parasitics missing, and the block's parasitics matching no net must
+# fail. The same design at a slow clock must pass, so the check is seen to pass at all.
+flat_cases := $(OWNCHECK_DIR)/flat_timing_bad
+flat_case_environment = FLAT_TOP=mini_top FLAT_BLOCK=mini_block FLAT_INSTANCES="u_block0 u_block1" \
+	TOP_NETLIST=$(1)/mini_top.v TOP_SPEF=$(1)/mini_top.spef BLOCK_NETLIST=$(1)/mini_block.v \
+	BLOCK_SPEF=$(1)/mini_block.spef FLAT_SDC=$(1)/mini_top.sdc FLAT_BLOCK_MACROS= \
+	FLAT_LIBS_SS="$(call flat_libs,SS)" FLAT_LIBS_FF="$(call flat_libs,FF)"
+
+# $(call flat_case,NAME,GENERATOR_OPTIONS,EXTRA_ENVIRONMENT,EXPECTED_EXIT,PATTERN)
+flat_case = python3 tests/cases/flat_timing_bad/make_cases.py --out $(flat_cases)/$(1) $(2) && \
+	if ( $(call flat_timing,$(call flat_case_environment,$(flat_cases)/$(1)) $(3),$(flat_cases)/$(1)/logs) ) > $(flat_cases)/$(1).log 2>&1; \
+	then result=pass; else result=fail; fi; \
+	if [ $$result = $(4) ] && grep -Eq -- '$(5)' $(flat_cases)/$(1).log; then \
+		echo "PASS $(1): $(4)ed with '$$(grep -Eo -- '$(5)' $(flat_cases)/$(1).log | head -1)'"; \
+	else \
+		echo "FAIL $(1): $$result, expected to $(4) with '$(5)'"; grep -E '^(PASS|FAIL)' $(flat_cases)/$(1).log | head -4; missed=1; \
+	fi
+
+check-flat-timing-selftest:
+	@rm -rf $(flat_cases); mkdir -p $(flat_cases); missed=0; \
+	$(call flat_case,slow_clock,--period-ps 2000,,pass,PASS flat timing func SS: worst setup [0-9.]+ ns); \
+	$(call flat_case,loaded_net,--period-ps 2000 --cap-ff 3000,,fail,FAIL flat timing func SS: worst setup -[0-9.]+ ns); \
+	$(call flat_case,unmatched_spef,--period-ps 2000 --block-spef-design other,,fail,FAIL flat timing func SS: .*not annotated); \
+	$(call flat_case,missing_spef,--period-ps 2000,TOP_SPEF=$(flat_cases)/missing_spef/absent.spef,fail,FAIL flat timing func SS: .*absent.spef can.t be read); \
+	if [ $$missed -eq 0 ]; then echo "flat timing self-test: PASS"; else echo "flat timing self-test: FAIL"; exit 1; fi
+
+# idle power of each level: the clock gates' states come from the idle run of the RTL testbench,
+# the power from the routed layout at the typical corner with the sign-off run's parasitics
+idle_sources = $(shell python3 -c "import json; d = json.load(open('designs/vpu_cluster.json')); print(' '.join(d['files'] + d['bench']['files']))") \
+	scripts/gate_monitor.sv
+idle_run := $(OWNCHECK_DIR)/idle_run
+idle_scope_engine = --scope tb_vpu_cluster.dut.u_engine0
+idle_scope_cluster = --scope tb_vpu_cluster.dut --exclude u_engine0,u_engine1,u_engine2,u_engine3
+idle_lefs_engine = $(OWNCHECK_PLATFORM)/lef/fakeregfile_64x64.lef
+idle_lefs_cluster = $(OWNCHECK_PLATFORM)/lef/fakeram_256x64.lef build/engine/views/vpu_engine.lef
+idle_libs_engine = $(OWNCHECK_LIB_DIR)/fakeregfile_64x64.lib
+idle_libs_cluster = $(OWNCHECK_LIB_DIR)/fakeram_256x64.lib
+
+$(idle_run)/sim.log: $(idle_sources)
+	mkdir -p $(idle_run)
+	$(call simulate_idle,$(idle_run),$(idle_sources),tb_vpu_cluster,+test=idle) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+# $(call idle_power,LEVEL)
+idle_power = rm -f $(OWNCHECK_DIR)/idle_power_$(1).txt && \
+	python3 scripts/idle_gates.py --log $(idle_run)/sim.log $(idle_scope_$(1)) --out $(OWNCHECK_DIR)/idle_gates_$(1).tcl && \
+	LEVEL=$(1) IDLE_DEF=build/$(1)/final.def IDLE_SPEF=build/signoff/vpu_$(1)/parasitics/TT.spef \
+	IDLE_GATES=$(OWNCHECK_DIR)/idle_gates_$(1).tcl IDLE_SDC=constraints/vpu_$(1).func.sdc IDLE_OUT=$(OWNCHECK_DIR)/idle_power_$(1).txt \
+	IDLE_LEFS="$(OWNCHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L,$(OWNCHECK_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(idle_lefs_$(1))" \
+	IDLE_LIBS="$(call flat_libs,TT) $(idle_libs_$(1))" \
+	openroad -exit -no_init -threads $(OWNCHECK_THREADS) scripts/idle_power.tcl > $(OWNCHECK_DIR)/idle_power_$(1).log 2>&1; \
+	grep -E '^(PASS|FAIL) idle power|^Error' $(OWNCHECK_DIR)/idle_power_$(1).log; test -s $(OWNCHECK_DIR)/idle_power_$(1).txt
+
+idle-power-engine: $(idle_run)/sim.log
+	@$(call idle_power,engine)
+
+idle-power-cluster: $(idle_run)/sim.log
+	@$(call idle_power,cluster)
+
+# targets that the sign-off command does not measure; a failed idle analysis leaves its row
+# without a figure, which fails
+check-targets: $(idle_run)/sim.log
+	-@$(call idle_power,engine)
+	-@$(call idle_power,cluster)
+	python3 scripts/check_targets.py --build build --signoff build/signoff --owncheck $(OWNCHECK_DIR) --platform $(OWNCHECK_PLATFORM)
+
+# A build tree that misses every target but the top's drop must fail each of those rows.
+targets_cases := $(OWNCHECK_DIR)/targets_bad
+check-targets-selftest:
+	@rm -rf $(targets_cases) && python3 tests/cases/targets_bad/make_cases.py --out $(targets_cases) && \
+	cd $(targets_cases) && if python3 $(CURDIR)/scripts/check_targets.py --build build --signoff signoff --owncheck owncheck \
+		--platform $(OWNCHECK_PLATFORM) > check.log 2>&1; then \
+		echo "targets self-test: FAIL: the check passed a bad build"; exit 1; fi; \
+	grep -E 'FAIL$$' check.log | cut -c1-40 | sed 's/^/FAIL row: /'; \
+	if grep -q '^targets: 1 passed, 16 failed$$' check.log && grep -Eq '^static IR drop, cluster .*PASS$$' check.log; then \
+		echo "targets self-test: PASS"; else tail -3 check.log; echo "targets self-test: FAIL"; exit 1; fi
