@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/checks.mk
 
+include scripts/checks.mk
 SHELL := /bin/bash
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
