@@ -62,8 +62,8 @@ set_output_delay {*}$ring_reference -max [expr {0.45 * $ring_period}] $ring_outp
 set_output_delay {*}$ring_reference -min 0.0 $ring_outputs
 
 # scan chains, south edge
-# Chain 93 holds the ring node's flops and is timed on ring_clk, the others on clk. No
-# budget is locked for scan ports, so they take the issue ports' 40%.
+# Chain 93 holds the ring node's flops and is timed on ring_clk, the others on clk. The
+# ports carry the shift mode's 40% here too, so that every port has a clock in both modes.
 set ring_chain 93
 set core_scan_inputs {}
 set core_scan_outputs {}
@@ -79,6 +79,13 @@ set_input_delay {*}$ring_reference -max [expr {0.40 * $ring_period}] [get_ports 
 set_input_delay {*}$ring_reference -min 0.0 [get_ports "scan_in\[$ring_chain\]"]
 set_output_delay {*}$ring_reference -max [expr {0.40 * $ring_period}] [get_ports "scan_out\[$ring_chain\]"]
 set_output_delay {*}$ring_reference -min 0.0 [get_ports "scan_out\[$ring_chain\]"]
+
+# Scan ports are false paths in functional mode, and are timed in the shift mode alone. With
+# scan_en at 0 no register reads scan_in and the RTL ties scan_out to 0, as the equivalence
+# of the stitched netlist with the RTL under scan_en = 0 proves.
+set_false_path -from [get_ports scan_in*]
+# functional mode: scan_out carries no function, proved by the same equivalence
+set_false_path -to [get_ports scan_out*]
 
 # resets and strap
 set asynchronous_inputs [get_ports {rst_n ring_rst_n cluster_id*}]

@@ -65,7 +65,8 @@ set_output_delay {*}$ring_reference -min 0.0 $ring_outputs
 
 # scan chains, south edge
 # Chain 93 holds the ring node's flops and is timed on ring_clk, the others on clk. No
-# budget is locked for scan ports, so they take the issue ports' 40% in both modes.
+# budget is locked for scan ports, so they take the issue ports' 40%. This is the only mode
+# that times them.
 set ring_chain 93
 set core_scan_inputs {}
 set core_scan_outputs {}

@@ -66,3 +66,10 @@ set_input_delay {*}$core_reference -max [expr {$outside_share * $clk_period}] [g
 set_input_delay {*}$core_reference -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_reference -max [expr {$outside_share * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0.0 [get_ports scan_out*]
+
+# Scan ports are false paths in functional mode, and are timed in the shift mode alone. With
+# scan_en at 0 no register reads scan_in and the RTL ties scan_out to 0, as the equivalence
+# of the stitched netlist with the RTL under scan_en = 0 proves.
+set_false_path -from [get_ports scan_in*]
+# functional mode: scan_out carries no function, proved by the same equivalence
+set_false_path -to [get_ports scan_out*]

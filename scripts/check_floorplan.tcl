@@ -258,24 +258,54 @@ result [expr {$pin_count > 0 && ![llength $misplaced] && ![llength $unassigned]}
     "$pin_count pins, [llength $misplaced] on a wrong edge [lrange $misplaced 0 4], [llength $unassigned] in no group [lrange $unassigned 0 4]"
 
 # macro orientation
-# A macro's pin edge is the side of its outline nearest the mean of its signal pins.
+# A macro's pin edge is the side of its outline nearest the mean of its signal pins, taken
+# in the master and turned with the instance.
 proc pin_edge {inst} {
     set master [$inst getMaster]
-    set sum 0.0
+    set x_sum 0.0
+    set y_sum 0.0
     set count 0
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND}} continue
         set box [$mterm getBBox]
-        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
         incr count
     }
-    set west [expr {$count && $sum / $count < [$master getWidth] / 2.0}]
-    switch [$inst getOrient] {
-        R0 - MX { return [expr {$west ? "west" : "east"}] }
-        MY - R180 { return [expr {$west ? "east" : "west"}] }
-        default { return rotated }
+    if {!$count} {
+        return none
     }
+    set x [expr {$x_sum / $count}]
+    set y [expr {$y_sum / $count}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set distances [list west $x east [expr {$width - $x}] south $y north [expr {$height - $y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -real $distances] 0]
+    set turns {
+        R0 {west west east east south south north north}
+        R90 {west south east north south east north west}
+        R180 {west east east west south north north south}
+        R270 {west north east south south west north east}
+        MX {west west east east south north north south}
+        MY {west east east west south south north north}
+        MXR90 {west south east north south west north east}
+        MYR90 {west north east south south east north west}
+    }
+    return [dict get [dict get $turns [$inst getOrient]] $edge]
 }
+
+# An edge faces a point that lies on its outer side.
+proc faces {inst edge x y} {
+    set box [$inst getBBox]
+    switch $edge {
+        west { return [expr {$x <= [$box xMin]}] }
+        east { return [expr {$x >= [$box xMax]}] }
+        south { return [expr {$y <= [$box yMin]}] }
+        north { return [expr {$y >= [$box yMax]}] }
+    }
+    return 0
+}
+
 set wrong {}
 set judged 0
 if {$level eq "engine"} {
@@ -292,7 +322,15 @@ if {$level eq "engine"} {
         }
     }
 } else {
+    # The crossbar sits at mid-height on the west side of the L1 column, and every bank's pin
+    # edge faces it without the bank being turned.
     set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+    set l1_west [$die xMax]
+    foreach macro $macros {
+        if {[[$macro getMaster] getName] ne "vpu_engine"} {
+            set l1_west [expr {min($l1_west, [[$macro getBBox] xMin])}]
+        }
+    }
     foreach macro $macros {
         incr judged
         set box [$macro getBBox]
@@ -301,8 +339,11 @@ if {$level eq "engine"} {
             if {[$macro getOrient] ne $expected} {
                 lappend wrong "[$macro getName] [$macro getOrient], expected $expected"
             }
-        } elseif {[pin_edge $macro] ne "west"} {
-            lappend wrong "[$macro getName] [$macro getOrient] pins [pin_edge $macro], crossbar west"
+        } elseif {[$macro getOrient] ni {R0 MX MY R180}} {
+            # the banks' M4 pins are reached only along the layer, so a turned bank can't be routed
+            lappend wrong "[$macro getName] [$macro getOrient] turned, pins unreachable along M4"
+        } elseif {![faces $macro [pin_edge $macro] $l1_west $middle]} {
+            lappend wrong "[$macro getName] [$macro getOrient] pins [pin_edge $macro], crossbar at [um $l1_west] [um [expr {round($middle)}]] um"
         }
     }
 }
@@ -440,35 +481,43 @@ result [expr {$chains > 0 && [dict size $on_chain] > 0 && ![llength $chain_fault
     "$chains chains, [dict size $on_chain] flops, longest $longest, limit $chain_limit; [join [lrange $chain_faults 0 5] {; }]"
 
 # routing layers
+# Signal pins and wires stay at or below the level's top routing layer. Supply pins and
+# straps may reach its supply layer: the engine's grid ends on M6, the top's mesh is on M8
+# and M9.
 set layers [setting signal_layers]
 if {$layers ne ""} {
     result [expr {[lindex [split $layers -] end] eq $top_layer}] layer_setting "the flow routes signals on $layers, top layer $top_layer"
 }
+set supply_layer [dict get {engine M6 cluster M9} $level]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
 set high {}
 foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    set limit [expr {$supply ? $supply_level : $top_level}]
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+            if {[[$box getTechLayer] getRoutingLevel] > $limit} {
                 lappend high "pin [$bterm getName] on [[$box getTechLayer] getName]"
             }
         }
     }
 }
 foreach net [$block getNets] {
-    # the top's power mesh is on M8 and M9, everything else stays at or below the top layer
-    set power [expr {$level eq "cluster" && [$net getSigType] in {POWER GROUND}}]
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    set limit [expr {$supply ? $supply_level : $top_level}]
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             set layer [$box getTechLayer]
-            if {$layer eq "NULL" || $power} continue
-            if {[$layer getRoutingLevel] > $top_level} {
+            if {$layer eq "NULL"} continue
+            if {[$layer getRoutingLevel] > $limit} {
                 lappend high "[$net getName] on [$layer getName]"
             }
         }
     }
 }
-result [expr {![llength $high]}] layers "[llength $high] shapes above $top_layer [lrange [lsort -unique $high] 0 4]"
+result [expr {![llength $high]}] layers \
+    "[llength $high] shapes above $top_layer (signals) or $supply_layer (supplies) [lrange [lsort -unique $high] 0 4]"
 
 # reserved tracks
 set reserved_layer [$tech findLayer $top_layer]

@@ -27,10 +27,12 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pit
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 6.0
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The banks stand turned, so their M4 supply pins run upright: M6 straps cross them.
+# The banks' M4 supply pins run across them: M5 straps take them up to the M6 straps.
 define_pdn_grid -name l1_bank -macro -cells fakeram_256x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid l1_bank -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid l1_bank -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.5
-add_pdn_connect -grid l1_bank -layers {M4 M6}
+add_pdn_connect -grid l1_bank -layers {M4 M5}
+add_pdn_connect -grid l1_bank -layers {M5 M6}
 
 # The grid is left untrimmed: the M7 groups that join the mesh to M6 come later, and the
 # generator would otherwise cut each net's M8 straps back to its last M9 strap, leaving

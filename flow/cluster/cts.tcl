@@ -1,0 +1,59 @@
+source flow/cluster/backend.tcl
+load_stage 4_place
+source_layout_hooks
+timing_setup
+set_routing_layers -signal $signal_layers
+set ::env(YIELD_RULES_REPORT) $build/5_cts.yield_rules.rpt
+apply_yield_rules
+
+# clock wires are estimated as the M6 spine, not the platform's mean clock layer
+set_wire_rc -clock -layer M6
+
+# tree
+# The engines' clock pins are sinks with the insertion delay of their timing views, and the
+# L1 banks hang on the register tree behind their own clock gates. Taken off the tree and
+# put back on their gates after it, the banks were clocked 80 ps after the registers at the
+# slow corner and took 400 more hold buffers. The tree gets no non-default rule of its own:
+# the yield rules give the trunk nets their spacing rule below. The tree is balanced without
+# regard to the data paths: left to spend skew on setup, it clocked the port registers 70 ps
+# after the mean, which the port budgets' hold and the port skew limit both forbid.
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -max_slew 70 \
+    -max_skew 25 \
+    -apply_ndr none \
+    -no_gate_clones \
+    -no_timing
+
+set_propagated_clock [all_clocks]
+
+# trunk nets on M6-M7 with the spacing rule
+apply_yield_rules
+
+# Port budgets follow the tree: the constraints are read again with the tree built, so every
+# port delay counts from the registers' mean clock arrival.
+timing_setup_propagated
+estimate_parasitics -placement
+report_clock_sinks 5_cts_built
+report_corner_slacks 5_cts_built
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin 10
+# Hold repair may use the delay cells, which synthesis leaves out: one stands for several
+# buffers in the crowded port strip.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_cts -out_file $build/5_cts.cts.txt
+report_clock_sinks 5_cts
+report_stage_timing 5_cts
+report_corner_slacks 5_cts
+report_design_area
+save_stage 5_cts

@@ -1,0 +1,103 @@
+source flow/cluster/backend.tcl
+load_stage 5_cts
+source_layout_hooks
+timing_setup_propagated
+set_routing_layers -signal $signal_layers
+set ::env(YIELD_RULES_REPORT) $build/6_route.yield_rules.rpt
+apply_yield_rules
+
+# global route
+file delete -force $build/6_route.congestion.rpt $build/6_route.congestion_repaired.rpt
+global_route -congestion_report_file $build/6_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing 6_global_first
+report_corner_slacks 6_global_first
+
+# repair on global routes, at both corners
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/6_route.congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_clock_sinks 6_global
+report_stage_timing 6_global
+report_corner_slacks 6_global
+
+# Overflow where the plan expects routing to crowd: the port strip at the west edge, and
+# the crossbar at mid-height on the west side of the bank columns, where the clock trunks
+# and the reserved M7 tracks also claim M6 and M7. Each gcell that the router reports as
+# overfull is counted in every region that it touches, by layer.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set west_engines_x [$core xMax]
+set banks_x [$core xMax]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "vpu_engine"} {
+        set west_engines_x [expr {min($west_engines_x, [[$inst getBBox] xMin])}]
+    } elseif {$master eq "fakeram_256x64"} {
+        set banks_x [expr {min($banks_x, [[$inst getBBox] xMin])}]
+    }
+}
+set middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set regions [dict create \
+    port_strip [list [$core xMin] [$core yMin] $west_engines_x [$core yMax]] \
+    crossbar [list [expr {$banks_x - [$block micronsToDbu 24.0]}] [expr {$middle - [$block micronsToDbu 40.0]}] \
+        [$core xMax] [expr {$middle + [$block micronsToDbu 40.0]}]]]
+set counts [dict create]
+set markers 0
+# The router writes the report only where some gcell is overfull, and stops on overflow
+# that it can't pass on to detailed routing, so a missing report means none.
+set congestion_lines {}
+if {[file exists $build/6_route.congestion_repaired.rpt]} {
+    set congestion [open $build/6_route.congestion_repaired.rpt]
+    set congestion_lines [split [read $congestion] \n]
+    close $congestion
+}
+foreach line $congestion_lines {
+    if {![regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} continue
+    incr markers
+    dict for {name box} $regions {
+        lassign $box left bottom right top
+        if {[$block micronsToDbu $x1] > $left && [$block micronsToDbu $x0] < $right &&
+            [$block micronsToDbu $y1] > $bottom && [$block micronsToDbu $y0] < $top} {
+            dict incr counts "$name $layer"
+        }
+    }
+}
+set report [open $build/6_global.regions.txt w]
+puts $report "overfull_gcells $markers"
+dict for {name box} $regions {
+    lassign $box left bottom right top
+    puts $report [format "region %s x %.2f-%.2f y %.2f-%.2f um" $name [$block dbuToMicrons $left] [$block dbuToMicrons $right] \
+        [$block dbuToMicrons $bottom] [$block dbuToMicrons $top]]
+    # the router names no layer ("-") for a gcell that is short on several
+    foreach layer {M2 M3 M4 M5 M6 M7 -} {
+        set count [expr {[dict exists $counts "$name $layer"] ? [dict get $counts "$name $layer"] : 0}]
+        puts $report "  [expr {$layer eq "-" ? "unnamed" : $layer}] overfull_gcells $count"
+    }
+}
+close $report
+
+# Detailed routing starts only from a global route without overflow, which global_route
+# guarantees by stopping otherwise, and with setup and hold within 1% of the period.
+set period [get_property [get_clocks clk] period]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack < -0.01 * $period || $hold_slack < -0.01 * $period} {
+    error "global route: setup slack $setup_slack ps, hold slack $hold_slack ps, too far from the period for detailed routing"
+}
+
+# antennas on the global routes
+check_antennas -report_file $build/6_global.antenna.rpt
+
+# detailed route
+detailed_route -output_drc $build/6_route.drc.rpt -verbose 1
+check_antennas -report_file $build/6_route.antenna.rpt
+
+save_stage 6_route
