@@ -24,9 +24,9 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "vpu_engine"
-lef = "build/engine/vpu_engine.lef"
+lef = "build/engine/views/vpu_engine.lef"
 gds = "build/engine/final.gds"
-lib = { slow = "build/engine/vpu_engine_slow.lib", typical = "build/engine/vpu_engine_typical.lib", fast = "build/engine/vpu_engine_fast.lib" }
+lib = { slow = "build/engine/views/vpu_engine_slow.lib", typical = "build/engine/views/vpu_engine_typical.lib", fast = "build/engine/views/vpu_engine_fast.lib" }
 
 # functional port budgets apply to the shift period too, so that no port is left unclocked
 [[timing.port]]
@@ -94,3 +94,70 @@ reason = "response held by the core side while acknowledge is high, captured whe
 scheme = "static"
 from = ["cluster_id"]
 reason = "strap of the chip, stable while either reset is released"
+
+# feed points where the chip's bumps would sit: each rail every 48 um on its M9 straps,
+# three points along the strap under a 16 um pad
+[power]
+sources.VDD = [
+    ["M9", 19.08, 13.00], ["M9", 19.08, 20.00], ["M9", 19.08, 27.00], ["M9", 19.08, 61.00],
+    ["M9", 19.08, 68.00], ["M9", 19.08, 75.00], ["M9", 19.08, 109.00], ["M9", 19.08, 116.00],
+    ["M9", 19.08, 123.00], ["M9", 19.08, 157.00], ["M9", 19.08, 164.00], ["M9", 19.08, 171.00],
+    ["M9", 19.08, 205.00], ["M9", 19.08, 212.00], ["M9", 19.08, 219.00], ["M9", 19.08, 253.00],
+    ["M9", 19.08, 260.00], ["M9", 19.08, 267.00], ["M9", 67.08, 13.00], ["M9", 67.08, 20.00],
+    ["M9", 67.08, 27.00], ["M9", 67.08, 61.00], ["M9", 67.08, 68.00], ["M9", 67.08, 75.00],
+    ["M9", 67.08, 109.00], ["M9", 67.08, 116.00], ["M9", 67.08, 123.00], ["M9", 67.08, 157.00],
+    ["M9", 67.08, 164.00], ["M9", 67.08, 171.00], ["M9", 67.08, 205.00], ["M9", 67.08, 212.00],
+    ["M9", 67.08, 219.00], ["M9", 67.08, 253.00], ["M9", 67.08, 260.00], ["M9", 67.08, 267.00],
+    ["M9", 115.08, 13.00], ["M9", 115.08, 20.00], ["M9", 115.08, 27.00], ["M9", 115.08, 61.00],
+    ["M9", 115.08, 68.00], ["M9", 115.08, 75.00], ["M9", 115.08, 109.00], ["M9", 115.08, 116.00],
+    ["M9", 115.08, 123.00], ["M9", 115.08, 157.00], ["M9", 115.08, 164.00], ["M9", 115.08, 171.00],
+    ["M9", 115.08, 205.00], ["M9", 115.08, 212.00], ["M9", 115.08, 219.00], ["M9", 115.08, 253.00],
+    ["M9", 115.08, 260.00], ["M9", 115.08, 267.00], ["M9", 163.08, 13.00], ["M9", 163.08, 20.00],
+    ["M9", 163.08, 27.00], ["M9", 163.08, 61.00], ["M9", 163.08, 68.00], ["M9", 163.08, 75.00],
+    ["M9", 163.08, 109.00], ["M9", 163.08, 116.00], ["M9", 163.08, 123.00], ["M9", 163.08, 157.00],
+    ["M9", 163.08, 164.00], ["M9", 163.08, 171.00], ["M9", 163.08, 205.00], ["M9", 163.08, 212.00],
+    ["M9", 163.08, 219.00], ["M9", 163.08, 253.00], ["M9", 163.08, 260.00], ["M9", 163.08, 267.00],
+    ["M9", 211.08, 13.00], ["M9", 211.08, 20.00], ["M9", 211.08, 27.00], ["M9", 211.08, 61.00],
+    ["M9", 211.08, 68.00], ["M9", 211.08, 75.00], ["M9", 211.08, 109.00], ["M9", 211.08, 116.00],
+    ["M9", 211.08, 123.00], ["M9", 211.08, 157.00], ["M9", 211.08, 164.00], ["M9", 211.08, 171.00],
+    ["M9", 211.08, 205.00], ["M9", 211.08, 212.00], ["M9", 211.08, 219.00], ["M9", 211.08, 253.00],
+    ["M9", 211.08, 260.00], ["M9", 211.08, 267.00], ["M9", 259.08, 13.00], ["M9", 259.08, 20.00],
+    ["M9", 259.08, 27.00], ["M9", 259.08, 61.00], ["M9", 259.08, 68.00], ["M9", 259.08, 75.00],
+    ["M9", 259.08, 109.00], ["M9", 259.08, 116.00], ["M9", 259.08, 123.00], ["M9", 259.08, 157.00],
+    ["M9", 259.08, 164.00], ["M9", 259.08, 171.00], ["M9", 259.08, 205.00], ["M9", 259.08, 212.00],
+    ["M9", 259.08, 219.00], ["M9", 259.08, 253.00], ["M9", 259.08, 260.00], ["M9", 259.08, 267.00],
+    ["M9", 307.08, 13.00], ["M9", 307.08, 20.00], ["M9", 307.08, 27.00], ["M9", 307.08, 61.00],
+    ["M9", 307.08, 68.00], ["M9", 307.08, 75.00], ["M9", 307.08, 109.00], ["M9", 307.08, 116.00],
+    ["M9", 307.08, 123.00], ["M9", 307.08, 157.00], ["M9", 307.08, 164.00], ["M9", 307.08, 171.00],
+    ["M9", 307.08, 205.00], ["M9", 307.08, 212.00], ["M9", 307.08, 219.00], ["M9", 307.08, 253.00],
+    ["M9", 307.08, 260.00], ["M9", 307.08, 267.00],
+]
+sources.VSS = [
+    ["M9", 31.08, 37.00], ["M9", 31.08, 44.00], ["M9", 31.08, 51.00], ["M9", 31.08, 85.00],
+    ["M9", 31.08, 92.00], ["M9", 31.08, 99.00], ["M9", 31.08, 133.00], ["M9", 31.08, 140.00],
+    ["M9", 31.08, 147.00], ["M9", 31.08, 181.00], ["M9", 31.08, 188.00], ["M9", 31.08, 195.00],
+    ["M9", 31.08, 229.00], ["M9", 31.08, 236.00], ["M9", 31.08, 243.00], ["M9", 79.08, 37.00],
+    ["M9", 79.08, 44.00], ["M9", 79.08, 51.00], ["M9", 79.08, 85.00], ["M9", 79.08, 92.00],
+    ["M9", 79.08, 99.00], ["M9", 79.08, 133.00], ["M9", 79.08, 140.00], ["M9", 79.08, 147.00],
+    ["M9", 79.08, 181.00], ["M9", 79.08, 188.00], ["M9", 79.08, 195.00], ["M9", 79.08, 229.00],
+    ["M9", 79.08, 236.00], ["M9", 79.08, 243.00], ["M9", 127.08, 37.00], ["M9", 127.08, 44.00],
+    ["M9", 127.08, 51.00], ["M9", 127.08, 85.00], ["M9", 127.08, 92.00], ["M9", 127.08, 99.00],
+    ["M9", 127.08, 133.00], ["M9", 127.08, 140.00], ["M9", 127.08, 147.00], ["M9", 127.08, 181.00],
+    ["M9", 127.08, 188.00], ["M9", 127.08, 195.00], ["M9", 127.08, 229.00], ["M9", 127.08, 236.00],
+    ["M9", 127.08, 243.00], ["M9", 175.08, 37.00], ["M9", 175.08, 44.00], ["M9", 175.08, 51.00],
+    ["M9", 175.08, 85.00], ["M9", 175.08, 92.00], ["M9", 175.08, 99.00], ["M9", 175.08, 133.00],
+    ["M9", 175.08, 140.00], ["M9", 175.08, 147.00], ["M9", 175.08, 181.00], ["M9", 175.08, 188.00],
+    ["M9", 175.08, 195.00], ["M9", 175.08, 229.00], ["M9", 175.08, 236.00], ["M9", 175.08, 243.00],
+    ["M9", 223.08, 37.00], ["M9", 223.08, 44.00], ["M9", 223.08, 51.00], ["M9", 223.08, 85.00],
+    ["M9", 223.08, 92.00], ["M9", 223.08, 99.00], ["M9", 223.08, 133.00], ["M9", 223.08, 140.00],
+    ["M9", 223.08, 147.00], ["M9", 223.08, 181.00], ["M9", 223.08, 188.00], ["M9", 223.08, 195.00],
+    ["M9", 223.08, 229.00], ["M9", 223.08, 236.00], ["M9", 223.08, 243.00], ["M9", 271.08, 37.00],
+    ["M9", 271.08, 44.00], ["M9", 271.08, 51.00], ["M9", 271.08, 85.00], ["M9", 271.08, 92.00],
+    ["M9", 271.08, 99.00], ["M9", 271.08, 133.00], ["M9", 271.08, 140.00], ["M9", 271.08, 147.00],
+    ["M9", 271.08, 181.00], ["M9", 271.08, 188.00], ["M9", 271.08, 195.00], ["M9", 271.08, 229.00],
+    ["M9", 271.08, 236.00], ["M9", 271.08, 243.00], ["M9", 319.08, 37.00], ["M9", 319.08, 44.00],
+    ["M9", 319.08, 51.00], ["M9", 319.08, 85.00], ["M9", 319.08, 92.00], ["M9", 319.08, 99.00],
+    ["M9", 319.08, 133.00], ["M9", 319.08, 140.00], ["M9", 319.08, 147.00], ["M9", 319.08, 181.00],
+    ["M9", 319.08, 188.00], ["M9", 319.08, 195.00], ["M9", 319.08, 229.00], ["M9", 319.08, 236.00],
+    ["M9", 319.08, 243.00],
+]
