@@ -123,7 +123,9 @@ build/engine/vpu_engine.lef: build/engine/4_place.odb flow/engine/abstract.tcl
 # every arc and hide hold at the top. Each corner runs in a session of its own, so that no view takes
 # the clock-to-output delays of another corner.
 build/engine/vpu_engine.views.sdc: $(SDC_DIR)/vpu_engine.func.sdc
-	{ echo "# written by make from $< without its set_driving_cell lines"; grep -v '^set_driving_cell' $<; } > $@
+	{ echo "# written by make from $< without its set_driving_cell lines and scan cuts"; \
+		grep -v -e '^set_driving_cell' -e '^set_false_path -from \[get_ports scan_in\*\]' \
+			-e '^set_false_path -to \[get_ports scan_out\*\]' $<; } > $@
 
 corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 engine_views := $(foreach corner,slow typical fast,build/engine/vpu_engine_$(corner).lib)

@@ -49,7 +49,9 @@ engine_routed_views := $(foreach corner,slow typical fast,$(engine_view_dir)/vpu
 
 $(engine_view_dir)/vpu_engine.sdc: $(SDC_DIR)/vpu_engine.func.sdc
 	mkdir -p $(@D)
-	{ echo "# written by make from $< without its set_driving_cell lines"; grep -v '^set_driving_cell' $<; } > $@
+	{ echo "# written by make from $< without its set_driving_cell lines and scan cuts"; \
+		grep -v -e '^set_driving_cell' -e '^set_false_path -from \[get_ports scan_in\*\]' \
+			-e '^set_false_path -to \[get_ports scan_out\*\]' $<; } > $@
 
 $(engine_view_dir)/vpu_engine.lef $(engine_view_dir)/vpu_engine.v $(engine_view_dir)/vpu_engine.spef &: build/engine/7_final.odb flow/engine/views.tcl
 	mkdir -p $(engine_view_dir)
