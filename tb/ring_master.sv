@@ -19,7 +19,7 @@ module ring_master (
     longint      arrival;
   } forward_t;
 
-  // words to send, one per cycle; a gap is a slot with forwarded = 0 and word = 'x
+  // words to send, one per cycle, with a gap as a slot that is not valid
   slot_t send_queue [$];
   bit send_valid [$];
   forward_t forward_queue [$];
@@ -27,6 +27,10 @@ module ring_master (
   // the access in flight: its header, and the response once it is seen
   bit waiting = 0;
   logic [31:0] request_header;
+  logic [31:0] request_data;
+  bit request_returned = 0;
+  bit resend_returned = 0;
+  int requests_returned = 0;
   bit response_done = 0;
   logic [1:0] response_status;
   logic [31:0] response_data;
@@ -96,6 +100,7 @@ module ring_master (
     forward_queue.delete();
     waiting = 0;
     response_header_seen = 0;
+    request_returned = 0;
     backlog = 0;
   endfunction
 
@@ -115,6 +120,7 @@ module ring_master (
     next_tag = next_tag + 1;
     started = epoch;
     request_header = head;
+    request_data = write ? wdata : 32'h0;
     response_done = 0;
     waiting = 1;
     send_word(head, 0);
@@ -156,7 +162,16 @@ module ring_master (
       ring_in_data <= 0;
     end else begin
       // outgoing words: a forwarded word, or a response of two consecutive words
-      if (response_header_seen) begin
+      if (request_returned) begin
+        request_returned = 0;
+        if (!ring_out_valid || ring_out_data !== request_data) begin
+          fail("returned request split: its data word did not follow the header");
+        end else begin
+          send_word(request_header, 0);
+          send_word(request_data, 0);
+          requests_returned++;
+        end
+      end else if (response_header_seen) begin
         response_header_seen = 0;
         if (!ring_out_valid) begin
           fail("response split: no data word after the header");
@@ -190,6 +205,9 @@ module ring_master (
             fail($sformatf("response header %08h has a reserved status", ring_out_data));
           // words arriving meanwhile are held back behind the response
           backlog = backlog + 2;
+        end else if (waiting && resend_returned && ring_out_data === request_header) begin
+          // the node was still busy and forwarded the request, so it is sent again
+          request_returned = 1;
         end else begin
           fail($sformatf("unexpected ring word %08h (expected %s)", ring_out_data,
                          forward_queue.size() > 0 ? $sformatf("forwarded %08h", forward_queue[0].word) :

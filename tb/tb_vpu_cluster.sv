@@ -3,18 +3,18 @@ module tb_vpu_cluster;
   import vpu_ref_pkg::*;
   import vpu_tb_pkg::*;
 
-  // Port-observable latency bounds. The write itself is not visible, so each bound adds the
-  // read path of the vmv.x.s issued right behind: a lone vmv.x.s takes LONE_MOVE cycles from
-  // issue to result, of which 3 (top slice, input register, decode) lie before dispatch, and a
-  // dependent instruction is dispatched at the earliest one cycle after the write.
+  // Latencies seen at the pins. The accumulator write itself is not visible, so each figure
+  // adds the result path of the vmv.x.s issued right behind it, which is dispatched 2 cycles
+  // after an arithmetic write and 3 after a load write. A lone vmv.x.s takes 10 cycles, 3 of
+  // them before dispatch.
   localparam int LONE_MOVE = 10;
-  localparam int READ_PATH = LONE_MOVE - 3 + 1;
-  // issue-to-write-back budget of 12 cycles, then the read path
-  localparam int LATENCY_VF_MAX = 12 + READ_PATH;
-  // the same budget holds for vmxdotp.vv with freshly loaded scales
-  localparam int LATENCY_VV_MAX = 12 + READ_PATH;
-  // 3 front-end cycles to the L1 request, the 10-cycle load budget, then the read path
-  localparam int LATENCY_LOAD_MAX = 3 + 10 + READ_PATH;
+  localparam int ARITH_READ_PATH = 2 + LONE_MOVE - 3;
+  localparam int LOAD_READ_PATH = 3 + LONE_MOVE - 3;
+  localparam int LATENCY_VF = 11 + ARITH_READ_PATH;
+  localparam int LATENCY_VV_FRESH = 12 + ARITH_READ_PATH;
+  localparam int LATENCY_VV_MAX = 12 + ARITH_READ_PATH;
+  // front end to the L1 request (top slice, input register, dispatch), then the load budget
+  localparam int LATENCY_LOAD_MAX = 3 + 10 + LOAD_READ_PATH;
 
   localparam int ENGINES = 4;
   localparam logic [5:0] CLUSTER = 6'h2d;
@@ -35,6 +35,11 @@ module tb_vpu_cluster;
       #(clk_high_ps * 1ps) clk = 0;
     end
   end
+
+  task automatic set_clk_period(real ns);
+    clk_high_ps = $rtoi(ns * 500.0);
+    clk_low_ps = $rtoi(ns * 1000.0 + 0.5) - clk_high_ps;
+  endtask
 
   // the ring clock runs at 100 MHz with a phase unrelated to clk
   initial begin
@@ -93,7 +98,7 @@ module tb_vpu_cluster;
   logic [31:0]  ring_in_data;
   logic         ring_out_valid;
   logic [31:0]  ring_out_data;
-  logic [91:0]  scan_out;
+  logic [93:0]  scan_out;
 
   vpu_cluster dut (
     .clk            (clk),
@@ -147,7 +152,7 @@ module tb_vpu_cluster;
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (92'd0),
+    .scan_in        (94'd0),
     .scan_out       (scan_out)
   );
 
@@ -205,20 +210,23 @@ module tb_vpu_cluster;
     $error("%s", message);
   endfunction
 
-  // ready outputs stay 0 from the edge where the core logic enters reset until it has left it
+  // Readies around a core reset, counting the edges that sample rst_n low and then high. A
+  // transfer on low edge 3 is still accepted, so the readies must be 0 from low edge 4 until the
+  // top's logic leaves reset on high edge 4, and the AXI port must be ready on high edge 5.
   int reset_low_edges = 0;
   int reset_high_edges = 0;
   int reset_ready_checks = 0;
+  int reset_release_checks = 0;
   bit trace_reset = $test$plusargs("trace_reset");
   int trace_edges = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      if (reset_high_edges > 0) reset_low_edges = 0;
       reset_low_edges++;
       reset_high_edges = 0;
     end else if (reset_low_edges > 0) begin
       reset_high_edges++;
-      if (reset_high_edges > 2) reset_low_edges = 0;
     end
     if (!rst_n) trace_edges = 60;
     else if (trace_edges > 0) trace_edges--;
@@ -227,11 +235,21 @@ module tb_vpu_cluster;
                reset_low_edges, reset_high_edges, issue_valid, issue_ready, axi_awvalid, axi_awready, axi_wvalid,
                axi_wready, axi_arvalid, axi_arready, axi_bvalid, axi_bready, axi_rvalid, axi_rready, result_valid,
                result_ready);
-    if (reset_low_edges >= 3) begin
+    if (reset_low_edges >= 4 && reset_high_edges <= 4) begin
       reset_ready_checks++;
       if (issue_ready != 0 || axi_awready || axi_wready || axi_arready)
-        fail($sformatf("ready is 1 at edge %0d after rst_n was sampled low (%0d after it was sampled high): issue_ready %b awready %b wready %b arready %b",
+        fail($sformatf("ready is 1 at edge %0d that samples rst_n low, %0d that samples it high: issue_ready %b awready %b wready %b arready %b",
                        reset_low_edges, reset_high_edges, issue_ready, axi_awready, axi_wready, axi_arready));
+    end
+    if (reset_high_edges == 5) begin
+      if (reset_low_edges >= 4) begin
+        reset_release_checks++;
+        if (!axi_awready || !axi_wready || !axi_arready)
+          fail($sformatf("AXI port not ready at edge %0d that samples rst_n high: awready %b wready %b arready %b",
+                         reset_high_edges, axi_awready, axi_wready, axi_arready));
+      end
+      reset_low_edges = 0;
+      reset_high_edges = 0;
     end
   end
 
@@ -449,11 +467,13 @@ module tb_vpu_cluster;
   int numeric_count;
 
   task automatic load_numeric();
-    for (int i = 0; i < 300; i++) numeric[i] = 'x;
+    // the file ends in a vector of all ones, so a short file is told from a two-state fill
+    for (int i = 0; i < 300; i++) numeric[i] = '0;
     $readmemh("tests/cases/mx_numeric.hex", numeric);
     numeric_count = 0;
-    while (numeric_count < 300 && !$isunknown(numeric[numeric_count])) numeric_count++;
-    if (numeric_count < 100) fail($sformatf("tests/cases/mx_numeric.hex holds %0d vectors", numeric_count));
+    while (numeric_count < 300 && numeric[numeric_count] !== '1) numeric_count++;
+    if (numeric_count == 300) fail("tests/cases/mx_numeric.hex has no end marker");
+    else if (numeric_count < 100) fail($sformatf("tests/cases/mx_numeric.hex holds %0d vectors", numeric_count));
     for (int i = 0; i < numeric_count; i++) begin
       logic [31:0] value;
       logic [1:0] format;
@@ -1362,6 +1382,7 @@ module tb_vpu_cluster;
     for (int e = 0; e < ENGINES; e++) begin
       issue(e, enc_vsetivli(1, 5, 32));
       issue(e, csr_read(CSR_VTYPE));
+      issue(e, enc_vmv_x_s(1, 8 * e + 7));
     end
     write_burst = new(1, 4'd3, 32'h6000, 2, 4, 2'b01);
     for (int n = 0; n < 2; n++) begin
@@ -1521,7 +1542,8 @@ module tb_vpu_cluster;
     for (int e = 0; e < ENGINES; e++) ring_expect(reg_engine_busy(e), 0);
     ring_expect(REG_L1_CONFLICTS, 0);
     ring_expect(REG_ID, ID_VALUE);
-    $display("core_reset: %0d edges checked with every ready at 0", reset_ready_checks);
+    $display("core_reset: %0d edges checked with every ready at 0, %0d releases with the AXI port ready at edge 5",
+             reset_ready_checks, reset_release_checks);
   endtask
 
   // ring reset alone while the engines and the AXI port keep working
@@ -1732,8 +1754,19 @@ module tb_vpu_cluster;
         fail($sformatf("ENGINE%0d counters after loads only: DOTP %0d BUSY %0d", e, dotp[e], busy[e]));
     end
     if (conflicts == 0) fail("L1_CONFLICTS stayed 0 while three engines loaded from one bank");
-    wait_cycles(200);
-    ring_expect(reg_engine_busy(0), busy[0]);
+
+    // stopped counters hold while the engines work and contend for one bank
+    issue(0, enc_vsetivli(0, 8, 32));
+    for (int i = 0; i < 8; i++) issue(0, enc_vmxdotp(1, 0, 8, 0, 2, 3), 32'h3838_3838, 127);
+    for (int e = 1; e < ENGINES; e++) begin
+      for (int i = 0; i < 4; i++) issue(e, enc_load(4 + i, 32, 1), 32'h100, 0);
+    end
+    wait_all_quiet();
+    wait_cycles(50);
+    for (int e = 0; e < ENGINES; e++) begin
+      ring_expect(reg_engine_busy(e), busy[e]);
+      ring_expect(reg_engine_dotp(e), dotp[e]);
+    end
     ring_expect(REG_L1_CONFLICTS, conflicts);
     ring_write(REG_COUNTER_CONTROL, 32'h2);
     ring_expect(REG_COUNTER_CONTROL, 32'h0, 32'h3);
@@ -1779,9 +1812,24 @@ module tb_vpu_cluster;
         end
       end
     join
+
+    // With clk slower than ring_clk the node can still be closing one access when the next
+    // request arrives. It then forwards the request, and the master sends it again. At the
+    // stated clock a returned request stays an error.
+    set_clk_period(12.5);
+    ring.resend_returned = 1;
+    for (int i = 0; i < 16; i++) begin
+      ring_write(REG_SCRATCH, 32'h3c00_0000 + 32'(i));
+      ring_expect(REG_SCRATCH, 32'h3c00_0000 + 32'(i));
+    end
+    ring_expect(REG_ID, ID_VALUE);
+    set_clk_period(period_ns);
+    ring.resend_returned = 0;
+
     repeat (60) @(posedge ring_clk);
     if (!ring.quiet()) fail("ring traffic still outstanding");
-    $display("ring: %0d responses, %0d forwarded words", ring.responses, ring.forwarded_words);
+    $display("ring: %0d responses, %0d forwarded words, %0d requests sent again", ring.responses,
+             ring.forwarded_words, ring.requests_returned);
   endtask
 
   // issue-to-result latencies seen at the pins
@@ -1803,6 +1851,8 @@ module tb_vpu_cluster;
     int latency;
     int worst_vf;
     int worst_vv;
+    int best_vf;
+    int best_vv;
     int worst_load;
     int warm_vv;
     int lone_move;
@@ -1815,6 +1865,8 @@ module tb_vpu_cluster;
     issue(0, enc_vsetivli(0, lanes, 32));
     worst_vf = 0;
     worst_vv = 0;
+    best_vf = 1000;
+    best_vv = 1000;
     worst_load = 0;
     warm_vv = 0;
     // a lone vmv.x.s gives the front end and the read path
@@ -1837,6 +1889,7 @@ module tb_vpu_cluster;
       issue(0, enc_vmv_x_s(1, 4));
       measure(enc_vmxdotp(1, 0, 8, 0, 2, 4), 32'h3838_3838, 127, 8, latency);
       if (latency > worst_vf) worst_vf = latency;
+      if (latency < best_vf) best_vf = latency;
 
       // vv whose two scale registers were just loaded
       issue(0, enc_load(6, 32, 0), 32'(2048 + 32 * round));
@@ -1844,6 +1897,7 @@ module tb_vpu_cluster;
       issue(0, enc_vmv_x_s(1, 7));
       measure(enc_vmxdotp(0, 0, 9, 1, 2, 6), 0, 0, 9, latency);
       if (latency > worst_vv) worst_vv = latency;
+      if (latency < best_vv) best_vv = latency;
       measure(enc_vmxdotp(0, 0, 9, 1, 2, 6), 0, 0, 9, latency);
       if (latency > warm_vv) warm_vv = latency;
 
@@ -1860,8 +1914,13 @@ module tb_vpu_cluster;
     $display("FIGURE latency_load_cycles %0d", worst_load);
     if (lone_move != LONE_MOVE)
       fail($sformatf("a lone vmv.x.s takes %0d cycles, the latency bounds assume %0d", lone_move, LONE_MOVE));
-    if (worst_vf > LATENCY_VF_MAX) fail($sformatf("vmxdotp.vf to vmv.x.s result: %0d cycles, limit %0d", worst_vf, LATENCY_VF_MAX));
-    if (worst_vv > LATENCY_VV_MAX) fail($sformatf("vmxdotp.vv to vmv.x.s result: %0d cycles, limit %0d", worst_vv, LATENCY_VV_MAX));
+    if (worst_vf != LATENCY_VF || best_vf != LATENCY_VF)
+      fail($sformatf("vmxdotp.vf to vmv.x.s result: %0d to %0d cycles, expected %0d", best_vf, worst_vf, LATENCY_VF));
+    if (worst_vv != LATENCY_VV_FRESH || best_vv != LATENCY_VV_FRESH)
+      fail($sformatf("vmxdotp.vv with fresh scales to vmv.x.s result: %0d to %0d cycles, expected %0d", best_vv, worst_vv,
+                     LATENCY_VV_FRESH));
+    if (warm_vv > LATENCY_VV_MAX)
+      fail($sformatf("vmxdotp.vv with buffered scales to vmv.x.s result: %0d cycles, limit %0d", warm_vv, LATENCY_VV_MAX));
     if (worst_load > LATENCY_LOAD_MAX) fail($sformatf("vle32 to vmv.x.s result: %0d cycles, limit %0d", worst_load, LATENCY_LOAD_MAX));
   endtask
 
@@ -1963,9 +2022,14 @@ module tb_vpu_cluster;
     longint not_ready;
     longint nothing;
     int mismatches;
-    for (int i = 0; i < WORKLOAD_BYTES; i++) workload[i] = 'x;
+    logic [7:0] last_byte;
+    // a short file leaves the last byte as it was, so it is read over two different fills
+    for (int i = 0; i < WORKLOAD_BYTES; i++) workload[i] = 8'h00;
     $readmemh("tests/cases/workload.hex", workload);
-    if ($isunknown(workload[WORKLOAD_BYTES - 1])) fail("tests/cases/workload.hex is incomplete");
+    last_byte = workload[WORKLOAD_BYTES - 1];
+    for (int i = 0; i < WORKLOAD_BYTES; i++) workload[i] = 8'hff;
+    $readmemh("tests/cases/workload.hex", workload);
+    if (workload[WORKLOAD_BYTES - 1] !== last_byte) fail("tests/cases/workload.hex is incomplete");
     tiles = 64 / 8;
     blocks = 128 / 4;
     tile_rows = 64 / ENGINES;

@@ -246,8 +246,11 @@ def write_numeric(rng):
     for fmt, bf16, a, b, scale_a, scale_b, acc in numeric_vectors(rng):
         expected = mx_dot_acc(fmt, bf16, a, b, scale_a, scale_b, acc)
         lines.append(f"{fmt:02x}{bf16:02x}{a:08x}{b:08x}{scale_a:02x}{scale_b:02x}{acc:08x}{expected:08x}")
+    count = len(lines) - 1
+    # all ones is no vector (format 3 is reserved), so it marks the end for the testbench
+    lines.append("f" * 40)
     (OUT / "mx_numeric.hex").write_text("\n".join(lines) + "\n")
-    return len(lines) - 1
+    return count
 
 
 def e4m3_code(rng):
