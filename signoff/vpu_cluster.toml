@@ -95,6 +95,17 @@ scheme = "static"
 from = ["cluster_id"]
 reason = "strap of the chip, stable while either reset is released"
 
+
+[[coverage.exclude]]
+module = "vpu_ring_node"
+text = ["default: state <= IDLE;"]
+reason = "the state register is reset to IDLE and every transition names one of the seven states, so code 7 never occurs"
+
+[[coverage.exclude]]
+module = "vpu_ring_regs"
+text = ["else if (counters_run)"]
+reason = "the counter clock gate opens only while the counters run, are cleared or are in reset, or with test_mode, so the final else of each counter update is reached in scan mode alone"
+
 # feed points where the chip's bumps would sit: each rail every 48 um on its M9 straps,
 # three points along the strap under a 16 um pad
 [power]
