@@ -17,6 +17,7 @@ engine-first-route               b2965fd+  engine   sign-off    +42.6     0     
 engine-port-buffers-shift-hold   b2965fd+  engine   7_final     +20.0     0        +4.9       0     0     not signed off
 engine-port-buffers-shift-hold   b2965fd+  engine   sign-off    +43.5     0        +8.2       0     0     4,464 cells
 engine rebuild after RTL fixes   69e425a   engine   7_final     +20.8     0        +10.0      0     0     see sign-off
+engine-signoff-after-rtl-fixes   69e425a   engine   sign-off    +27.4     0        +5.3       0     0     4,470 cells
 ================================ ========= ======== =========== ========= ======== ========== ===== ===========
 
 A source marked ``+`` ran on that commit with the back-end scripts that the next commits
