@@ -10,6 +10,21 @@ if {![check_setup -verbose -no_clock -generated_clocks]} {
     lappend failures "unclocked registers or generated clocks without a source"
 }
 
+# The functional constraints cut the scan_in ports, so the first scan input of each chain is
+# untimed there. The shift constraints time it.
+proc scan_input_only {endpoint} {
+    set starts [get_fanin -to $endpoint -startpoints_only]
+    if {[llength $starts] == 0} {
+        return 0
+    }
+    foreach start $starts {
+        if {![string match "scan_in*" [get_full_name $start]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Every endpoint timed. The first stages of the reset synchronizers have no clocked start,
 # so the timer lists them although a path delay bounds them: an endpoint that a path delay
 # bounds counts as timed.
@@ -36,6 +51,8 @@ foreach name $unconstrained {
     }
     if {$endpoint ne "" && [llength [find_timing_paths -to $endpoint -path_delay max]] > 0} {
         puts "endpoint bounded by a path delay: $name"
+    } elseif {$endpoint ne "" && [scan_input_only $endpoint]} {
+        puts "endpoint reached from scan_in alone, cut in this mode and timed in shift: $name"
     } else {
         lappend failures "unconstrained endpoint $name"
     }
