@@ -461,20 +461,26 @@ module vpu_arith #(
     assign read0_row = stage_row[2];
 
     // write-back
+    // decode each position, because a variable offset on the left becomes a
+    // negative shift in the word-level netlist, which its simulation misreads
     integer w;
+    integer p;
     reg [3:0] write_element;
     always @(*) begin
         write_data = 128'd0;
         write_mask = 128'd0;
         for (w = 0; w < LANES; w = w + 1) begin
             write_element = stage_first[7] + w[3:0];
-            if (stage_active[7][w]) begin
-                if (stage_wide[7]) begin
-                    write_data[16 * write_element[2:0] +: 16] = lane_result[w][15:0];
-                    write_mask[16 * write_element[2:0] +: 16] = 16'hFFFF;
-                end else begin
-                    write_data[32 * write_element[1:0] +: 32] = lane_result[w];
-                    write_mask[32 * write_element[1:0] +: 32] = 32'hFFFF_FFFF;
+            for (p = 0; p < 8; p = p + 1) begin
+                if (stage_active[7][w] && stage_wide[7] && (write_element[2:0] == p)) begin
+                    write_data[16 * p +: 16] = lane_result[w][15:0];
+                    write_mask[16 * p +: 16] = 16'hFFFF;
+                end
+            end
+            for (p = 0; p < 4; p = p + 1) begin
+                if (stage_active[7][w] && !stage_wide[7] && (write_element[1:0] == p)) begin
+                    write_data[32 * p +: 32] = lane_result[w];
+                    write_mask[32 * p +: 32] = 32'hFFFF_FFFF;
                 end
             end
         end

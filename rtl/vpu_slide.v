@@ -235,7 +235,10 @@ module vpu_slide (
             write_mask <= in_write_mask;
             data <= in_sew16 ? {16{in_scalar[15:0]}} : {8{in_scalar}};
         end else if (read_pending) begin
-            data[128 * read_select +: 128] <= read2_data;
+            if (read_select)
+                data[255:128] <= read2_data;
+            else
+                data[127:0] <= read2_data;
         end else if (shifting) begin
             if (up)
                 data <= {data[239:0], 16'd0};
