@@ -2,6 +2,8 @@
 # From the clock tree on, the engine is read by the views of its routed layout, slow and fast
 # corners in one session. Each stage reruns only when its inputs or settings change.
 
+include tools/cluster.mk
+
 cluster_engine_views := build/engine/views
 cluster_engine_inputs := $(cluster_engine_views)/vpu_engine.lef $(cluster_engine_views)/vpu_engine_slow.lib \
 	$(cluster_engine_views)/vpu_engine_fast.lib

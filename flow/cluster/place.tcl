@@ -28,6 +28,39 @@ if {[dict size $slices] != 4} {
     error "expected the issue and result slices of 4 engines, found [dict size $slices]"
 }
 
+# The slices' muxes and output inverters lose their names in synthesis. Left free, those of
+# the east engines gathered at the mouth of the mid-height channel (251 AO32 and 151 INV
+# cells in 10 um of the strip), and detailed routing could not wire them there. Every such
+# cell on a data net of one slice's flops alone joins that slice's fence.
+set slice_owner [dict create]
+dict for {engine members} $slices {
+    foreach inst $members {
+        dict set slice_owner [$inst getName] $engine
+    }
+}
+set claims [dict create]
+dict for {engine members} $slices {
+    foreach inst $members {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$term getMTerm] getName] in {CLK SE SI}} continue
+            if {[llength [$net getITerms]] > 4} continue
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                set name [$cell getName]
+                if {[dict exists $slice_owner $name] || [[$cell getMaster] isBlock] || [[$cell getMaster] getType] ne "CORE"} continue
+                dict lappend claims $name $engine
+            }
+        }
+    }
+}
+dict for {name owners} $claims {
+    set owners [lsort -unique $owners]
+    if {[llength $owners] == 1} {
+        dict lappend slices $owners [$block findInst $name]
+    }
+}
+
 # the packed buses hold engine e in slice e
 set bus_bits [dict create]
 foreach port [$block getBTerms] {
@@ -43,7 +76,7 @@ foreach port [$block getBTerms] {
 }
 
 set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
-set fences {}
+set spans [dict create]
 dict for {engine members} $slices {
     set low [$core yMax]
     set high [$core yMin]
@@ -56,6 +89,49 @@ dict for {engine members} $slices {
     }
     set low [expr {max([$core yMin], [$core yMin] + ($low - [$core yMin]) / $row_dbu * $row_dbu)}]
     set high [expr {min([$core yMax], [$core yMin] + ($high - [$core yMin] + $row_dbu - 1) / $row_dbu * $row_dbu)}]
+    dict set spans $engine [list $low $high]
+}
+
+# The fences nearest the mid-height channel hold the slices of the east engines, whose
+# bundles turn into the channel there. Over their pins' span alone they were filled to 82%
+# after hold repair, before their muxes joined them. Each gets 20 more rows on its side
+# away from the channel, and the fence beyond it moves out by as much.
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set growth [expr {20 * $row_dbu}]
+foreach side {above below} {
+    set ordered {}
+    dict for {engine span} $spans {
+        lassign $span low high
+        if {($side eq "above") == ($low >= $middle)} {
+            lappend ordered [list [expr {$side eq "above" ? $low - $middle : $middle - $high}] $engine]
+        }
+    }
+    set nearest 1
+    foreach entry [lsort -integer -index 0 $ordered] {
+        set engine [lindex $entry 1]
+        lassign [dict get $spans $engine] low high
+        if {$side eq "above"} {
+            set high [expr {$high + $growth}]
+            if {!$nearest} {
+                set low [expr {$low + $growth}]
+            }
+        } else {
+            set low [expr {$low - $growth}]
+            if {!$nearest} {
+                set high [expr {$high - $growth}]
+            }
+        }
+        dict set spans $engine [list $low $high]
+        set nearest 0
+    }
+}
+
+set fences {}
+dict for {engine members} $slices {
+    lassign [dict get $spans $engine] low high
+    if {$low < [$core yMin] || $high > [$core yMax]} {
+        error "the slice fence of engine $engine leaves the core"
+    }
     foreach other $fences {
         if {$low < [lindex $other 1] && [lindex $other 0] < $high} {
             error "the slice fence of engine $engine overlaps another"

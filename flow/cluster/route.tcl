@@ -6,6 +6,19 @@ set_routing_layers -signal $signal_layers
 set ::env(YIELD_RULES_REPORT) $build/6_route.yield_rules.rpt
 apply_yield_rules
 
+# trunk layers
+# The clock layers of the yield rules alone left 32 trunk wires on M2-M5, up to 18.6 um
+# long, so every net with the trunk rule is held to the clock layers by name through the hook.
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_spacing"} {
+        lappend trunk_nets [$net getName]
+    }
+}
+puts "trunk nets: [llength $trunk_nets]"
+hold_nets_to_layers $trunk_nets M6-M7
+
 # global route
 file delete -force $build/6_route.congestion.rpt $build/6_route.congestion_repaired.rpt
 global_route -congestion_report_file $build/6_route.congestion.rpt -verbose
