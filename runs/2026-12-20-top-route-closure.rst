@@ -15,9 +15,8 @@ Port strip at the channel mouth (y 126, 150 um) 59    shorts on M3, M5, M7, end-
 Engine south edges at the channel (y 133, 145)  33    shorts on M5 and M6 against the engines
 =============================================== ===== ===========================================
 
-Pictures of the three places before and after are in this folder (``banks_south.png``,
-``bank9_edge.png``, ``strip_mouth.png``, ``engine_edge.png`` and the ``_after`` files),
-drawn from the routed DEF.
+Pictures of the three places before and after were drawn from the routed DEF with
+``scripts/picture.tcl``; they are not kept in the repository.
 
 Causes and fixes
 ----------------

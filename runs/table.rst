@@ -15,6 +15,7 @@ placement on the real RTL        3ef86df   engine   4_place     +21.7     0     
 placement on the real RTL        3ef86df   cluster  4_place     -122.7    -525.9   +29.3 ideal n/a  n/a   not recorded
 top-first-route (fences)         b2965fd+  cluster  4_place     +7.7      0        n/a        n/a   n/a   4,635 cells+macros
 top-first-route (fences)         b2965fd+  cluster  6_global    +43.9     0        +6.7       0     171   4,635 cells+macros
+top-route-closure                f22bfe4+  cluster  7_final     +57.4     0        +9.1       0     0     61,126 (with macros)
 engine-first-route               b2965fd+  engine   sign-off    +42.6     0        +7.9       0     0     4,463 cells
 engine-port-buffers-shift-hold   b2965fd+  engine   7_final     +20.0     0        +4.9       0     0     not signed off
 engine-port-buffers-shift-hold   b2965fd+  engine   sign-off    +43.5     0        +8.2       0     0     4,464 cells
