@@ -787,6 +787,34 @@ module tb_vpu_cluster;
     l1_check(scratch, 3072);
   endtask
 
+  // unit-stride accesses at every byte offset within a word
+  task automatic directed_unaligned(int engine);
+    int base;
+    int scratch;
+    int lengths [4] = '{1, 5, 9, 13};
+    base = region_base(engine) + 200;
+    scratch = region_base(engine) + 3072;
+    for (int half = 0; half < 2; half++) begin
+      preset(engine, 8, 23);
+      issue(engine, enc_vsetivli(0, 8, 16));
+      for (int offset = 4 * half; offset < 4 * half + 4; offset++) begin
+        foreach (lengths[i]) begin
+          issue(engine, enc_vsetivli(0, lengths[i], 16));
+          issue(engine, enc_load(8 + 4 * (offset % 4) + i, 16, 0), 32'(base + 128 * offset + 32 * i + offset));
+        end
+      end
+      dump(engine);
+      for (int offset = 4 * half; offset < 4 * half + 4; offset++) begin
+        foreach (lengths[i]) begin
+          issue(engine, enc_vsetivli(0, lengths[i], 16));
+          issue(engine, enc_store(8 + 4 * (offset % 4) + i, 16, 0), 32'(scratch + 128 * offset + 32 * i + offset));
+        end
+      end
+      fence(engine);
+      l1_check(scratch + 512 * half, 512);
+    end
+  endtask
+
   // dot products on whole registers: element and scale indexing, chains and the scale buffer
   task automatic directed_dotp_registers(int engine);
     int base;
@@ -917,6 +945,32 @@ module tb_vpu_cluster;
     dump(engine);
   endtask
 
+  // scale buffer refills behind loads and short dot products
+  task automatic directed_scale_buffer(int engine);
+    int base;
+    base = region_base(engine);
+    issue(engine, enc_csr(5, 0, 0, CSR_VMXFMT));
+    issue(engine, enc_vsetivli(0, 8, 32));
+    for (int r = 0; r < 4; r++) issue(engine, enc_load(8 + r, 32, 0), 32'(base + 32 * r));
+    for (int r = 0; r < 6; r++) issue(engine, enc_load(14 + r, 32, 0), 32'(base + 1024 + 32 * r));
+    for (int length = 1; length <= 8; length = length * 2) begin
+      issue(engine, enc_vsetivli(0, length, 32));
+      issue(engine, enc_vmxdotp(1, 0, 20, 0, 8, 15), rng.data_word(), 32'(rng.scale_byte()));
+      issue(engine, enc_vmxdotp(1, 0, 21, 0, 9, 17), rng.data_word(), 32'(rng.scale_byte()));
+      issue(engine, enc_vmxdotp(0, 0, 22, 8, 9, 14));
+      issue(engine, enc_vmxdotp(0, 0, 23, 10, 11, 16));
+      issue(engine, enc_vmxdotp(1, 0, 24, 0, 10, 19), rng.data_word(), 32'(rng.scale_byte()));
+      issue(engine, enc_load(18, 32, 0), 32'(base + 1024 + 64 + 32 * length));
+      issue(engine, enc_vmxdotp(0, 0, 25, 9, 10, 18));
+      issue(engine, enc_load(14, 32, 0), 32'(base + 1024 + 96 + 32 * length));
+      issue(engine, enc_vmxdotp(0, 0, 26, 11, 8, 14));
+      issue(engine, enc_vmxdotp(0, 0, 27, 8, 8, 16));
+      issue(engine, enc_vmxdotp(1, 0, 28, 0, 11, 14), rng.data_word(), 32'(rng.scale_byte()));
+      issue(engine, enc_vmxdotp(0, 0, 29, 10, 9, 18));
+      dump(engine);
+    end
+  endtask
+
   // numeric vectors through every form: .vv and .vf for FP32, .ww and .wf for BF16
   task automatic directed_numeric(int engine);
     for (int i = engine; i < numeric_count; i += ENGINES) begin
@@ -969,7 +1023,9 @@ module tb_vpu_cluster;
           directed_moves(engine);
           directed_slides(engine);
           directed_memory(engine);
+          directed_unaligned(engine);
           directed_dotp_registers(engine);
+          directed_scale_buffer(engine);
           directed_numeric(engine);
           threads_done++;
         end
@@ -1208,6 +1264,27 @@ module tb_vpu_cluster;
     end
     axi.update_model = 1;
     l1_check(32'h2000, 6144);
+
+    // Narrow beats at every offset and size carry all sixteen strobes. Only the lanes that the
+    // address selects may be written, and the whole area is read back to show it.
+    for (int size = 0; size < 4; size++) begin
+      for (int offset = 0; offset < 16; offset++) begin
+        axi_burst burst;
+        int address;
+        address = 32'h6000 + 48 * (16 * size + offset) + offset;
+        burst = new(1, 4'(offset), 32'(address), 3, size, 2'b01);
+        for (int n = 0; n < 3; n++) begin
+          burst.data[n] = {rng.word(), rng.word(), rng.word(), rng.word()};
+          burst.strb[n] = 16'hffff;
+        end
+        axi.queue_write(burst);
+        while (burst.done_cycle == 0) @(posedge clk);
+        burst = new(0, 4'((offset + 1) % 16), 32'(address), 3, size, 2'b01);
+        axi.queue_read(burst);
+        while (burst.done_cycle == 0) @(posedge clk);
+      end
+    end
+    l1_check(32'h6000, 3072);
 
     // SLVERR is sticky in the ERROR register
     ring_expect(REG_ERROR, 32'h10, 32'h10);
