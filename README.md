@@ -15,8 +15,8 @@ supply mesh over all. It was drawn by `scripts/picture.tcl` from `build/cluster/
 of the top-route-closure run.
 
 **Status: not signed off.** The engine partition is routed to GDS and passes every
-layout, deck and timing check of the sign-off; its open items are the gate simulation, the
-mutant score and the run record. The top is routed without violations to GDS and its first
+layout, deck and timing check of the sign-off; its open items are the gate simulation and
+the run record. The top is routed without violations to GDS and its first
 full sign-off run is open on shift-mode hold, port buffers, LVS of the engine cell, scan
 crossings and gate simulation. Open items are listed in `signoff/pending`; the figures below
 come from the commits named beside them.
@@ -55,6 +55,8 @@ Closed:
 - constraints in both modes, the yield-rule script, the flow from synthesis to a routed,
   signed-off engine layout with its hand-off views, and equivalence of the placed engine
   netlist with the RTL;
+- mutants at the top level: 26 of 30 over all modules and 14 of 20 in control logic, the
+  bars exactly (survivors in `runs/2026-12-20-mutants.rst`);
 - the own checks: floorplan and scan targets, four-state reset, scan shift through every
   chain, routed-database yield rules, flat timing across the hierarchy and the targets the
   sign-off does not measure, each with a bad case that it rejects.
@@ -65,7 +67,6 @@ Open:
   engines, and flat timing across the hierarchy;
 - gate simulation, which fails from random starts because the testbench reads the result
   port before the core reset has acted;
-- mutants: 25 of 30 caught over all modules (26 needed), 14 of 20 in control logic;
 - the RTL freeze, and `runs/signoff.csv` for the sign-off's record check.
 
 ## Using it
