@@ -45,7 +45,7 @@ set_output_delay {*}$core_reference -max [expr {$outside_share * $clk_period}] $
 set_output_delay {*}$core_reference -min 0.0 $issue_outputs
 
 # l1 port, east edge
-set l1_inputs [get_ports {l1_req_ready l1_rsp_valid l1_rsp_data*}]
+set l1_inputs [get_ports {l1_req_ready l1_rsp_valid l1_rsp_data* l1_write_done}]
 set l1_outputs [get_ports {l1_req_valid l1_req_write l1_req_addr* l1_req_wdata* l1_req_wstrb*}]
 set_input_delay {*}$core_reference -max [expr {$outside_share * $clk_period}] $l1_inputs
 set_input_delay {*}$core_reference -min 0.0 $l1_inputs

@@ -65,6 +65,12 @@ exactly one result with ``result_error`` = 1 and data 0 for each illegal instruc
 instructions produce no result. Results leave each engine in issue order. The engines are
 independent, so results of different engines have no defined order.
 
+A result is also a store fence. An engine offers a result only once every store issued to it
+before that instruction has been written to the L1 banks, so a control core that has taken
+the result can start an AXI read of the stored data. Any instruction with a result serves
+(for example ``csrr`` of ``vl``). The engine holds such an instruction at dispatch until its
+earlier stores are written, so the instructions behind it wait too.
+
 AXI4 subordinate port (north edge, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -184,6 +190,7 @@ l1_req_wdata   out   64    write data
 l1_req_wstrb   out   8     byte strobes of a write, nonzero
 l1_rsp_valid   in    1     read data returns, in request order, with no back-pressure
 l1_rsp_data    in    64
+l1_write_done  in    1     one pulse for each accepted write, once the bank holds its data
 status_idle    out   1     nothing queued or in flight
 status_dotp    out   1     a beat of accumulator elements entered the accumulate loop in
                            this cycle
@@ -197,7 +204,9 @@ scan_out       out   20
 Every output is driven by a flip-flop. The instruction and L1 request ports have two-entry
 register slices inside the engine, and each ready input only selects whether its slice
 holds. An L1 read returns its data at least two cycles after the request is accepted, and
-reads return in the order in which they were accepted. Writes return nothing.
+reads return in the order in which they were accepted. Each write is answered by one pulse
+of ``l1_write_done`` in the first cycle in which the bank holds the written data, in the order
+in which the writes were accepted.
 
 Resource conflicts
 ------------------

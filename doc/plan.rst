@@ -50,7 +50,9 @@ Core reset alone
   cluster pins comes from a pin-slice flip-flop that is cleared on the edge after the
   synchronized reset asserts, one cycle before the logic behind it is reset, and stays 0 until
   that logic has left reset. No transfer is therefore accepted on the edge where that logic
-  enters reset.
+  enters reset. The first synchronizer stage drives only the second, so when it goes
+  metastable the readies and the logic still see one resolved value, the readies a cycle
+  ahead of the logic, in whichever cycle it resolves.
 
   ===== ==================================================================================
   Edge  Core reset assertion, counting the first ``clk`` edge that samples ``rst_n`` low as 1
@@ -92,7 +94,7 @@ front end          two-entry skid buffer with registered ``issue_ready``, an inp
                    that also predecodes, and a four-entry instruction queue
 controller         ``vl``, ``vtype`` and the ``vmxfmt`` CSR, a per-register scoreboard,
                    in-order dispatch to three units that run concurrently, scalar results
-                   in issue order
+                   in issue order and each after the earlier stores are in the banks
 register file      32 registers of 256 bits in two banks, each bank three copies of
                    ``fakeregfile_64x64``
 arithmetic unit    ``LANES`` MX lanes, the scale buffer, operand and result pipeline

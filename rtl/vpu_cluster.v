@@ -84,7 +84,7 @@ module vpu_cluster (
     wire [39:0]   l1_req_wstrb;
     wire [4:0]    l1_rsp_valid;
     wire [319:0]  l1_rsp_data;
-    wire          axi_write_done;
+    wire [4:0]    l1_write_done;
 
     wire [15:0]   bank_access;
     wire [15:0]   bank_write;
@@ -200,6 +200,7 @@ module vpu_cluster (
         .l1_req_addr    (l1_req_addr[11:0]),
         .l1_req_wdata   (l1_req_wdata[63:0]),
         .l1_req_wstrb   (l1_req_wstrb[7:0]),
+        .l1_write_done  (l1_write_done[0]),
         .l1_rsp_valid   (l1_rsp_valid[0]),
         .l1_rsp_data    (l1_rsp_data[63:0]),
         .status_idle    (engine_idle[0]),
@@ -231,6 +232,7 @@ module vpu_cluster (
         .l1_req_addr    (l1_req_addr[23:12]),
         .l1_req_wdata   (l1_req_wdata[127:64]),
         .l1_req_wstrb   (l1_req_wstrb[15:8]),
+        .l1_write_done  (l1_write_done[1]),
         .l1_rsp_valid   (l1_rsp_valid[1]),
         .l1_rsp_data    (l1_rsp_data[127:64]),
         .status_idle    (engine_idle[1]),
@@ -262,6 +264,7 @@ module vpu_cluster (
         .l1_req_addr    (l1_req_addr[35:24]),
         .l1_req_wdata   (l1_req_wdata[191:128]),
         .l1_req_wstrb   (l1_req_wstrb[23:16]),
+        .l1_write_done  (l1_write_done[2]),
         .l1_rsp_valid   (l1_rsp_valid[2]),
         .l1_rsp_data    (l1_rsp_data[191:128]),
         .status_idle    (engine_idle[2]),
@@ -293,6 +296,7 @@ module vpu_cluster (
         .l1_req_addr    (l1_req_addr[47:36]),
         .l1_req_wdata   (l1_req_wdata[255:192]),
         .l1_req_wstrb   (l1_req_wstrb[31:24]),
+        .l1_write_done  (l1_write_done[3]),
         .l1_rsp_valid   (l1_rsp_valid[3]),
         .l1_rsp_data    (l1_rsp_data[255:192]),
         .status_idle    (engine_idle[3]),
@@ -318,7 +322,7 @@ module vpu_cluster (
         .req_wstrb      (l1_req_wstrb),
         .rsp_valid      (l1_rsp_valid),
         .rsp_data       (l1_rsp_data),
-        .axi_write_done (axi_write_done),
+        .write_done     (l1_write_done),
         .bank_access    (bank_access),
         .bank_write     (bank_write),
         .bank_merge     (bank_merge),
@@ -389,7 +393,7 @@ module vpu_cluster (
         .l1_req_wstrb  (l1_req_wstrb[39:32]),
         .l1_rsp_valid  (l1_rsp_valid[4]),
         .l1_rsp_data   (l1_rsp_data[319:256]),
-        .l1_write_done (axi_write_done),
+        .l1_write_done (l1_write_done[4]),
         .busy          (axi_busy),
         .slverr        (axi_slverr)
     );

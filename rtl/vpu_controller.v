@@ -30,6 +30,7 @@ module vpu_controller (
     input  wire [31:0]  arith_pending_read,
     input  wire [31:0]  arith_pending_write,
     input  wire         lsu_ready,
+    input  wire         lsu_store_pending,
     input  wire [31:0]  lsu_pending_read,
     input  wire [31:0]  lsu_pending_write,
     input  wire         slide_ready,
@@ -109,7 +110,7 @@ module vpu_controller (
     wire hold = (unit[1] & (~arith_ready | hazard_arith)) |
                 (unit[2] & (~lsu_ready | hazard_lsu)) |
                 (unit[3] & (~slide_ready | hazard_slide)) |
-                (needs_result & queue_full);
+                (needs_result & (queue_full | lsu_store_pending));
 
     wire dispatch = head_valid & ~hold;
     assign pop = dispatch;

@@ -25,6 +25,7 @@ module vpu_engine #(
     output wire [7:0]   l1_req_wstrb,
     input  wire         l1_rsp_valid,
     input  wire [63:0]  l1_rsp_data,
+    input  wire         l1_write_done,
 
     output reg          status_idle,
     output wire         status_dotp,
@@ -157,6 +158,7 @@ module vpu_engine #(
     wire [31:0] arith_pending_read;
     wire [31:0] arith_pending_write;
     wire        lsu_ready;
+    wire        lsu_store_pending;
     wire [31:0] lsu_pending_read;
     wire [31:0] lsu_pending_write;
     wire        slide_ready;
@@ -206,6 +208,7 @@ module vpu_engine #(
         .arith_pending_read    (arith_pending_read),
         .arith_pending_write   (arith_pending_write),
         .lsu_ready             (lsu_ready),
+        .lsu_store_pending     (lsu_store_pending),
         .lsu_pending_read      (lsu_pending_read),
         .lsu_pending_write     (lsu_pending_write),
         .slide_ready           (slide_ready),
@@ -394,6 +397,7 @@ module vpu_engine #(
         .pending_read        (lsu_pending_read),
         .pending_write       (lsu_pending_write),
         .busy                (lsu_busy),
+        .store_pending       (lsu_store_pending),
         .read2_request       (lsu_read2_request),
         .read2_row           (lsu_read2_row),
         .read2_grant         (lsu_read2_grant),
@@ -413,7 +417,8 @@ module vpu_engine #(
         .l1_req_wdata        (l1_req_wdata),
         .l1_req_wstrb        (l1_req_wstrb),
         .l1_rsp_valid        (l1_rsp_valid),
-        .l1_rsp_data         (l1_rsp_data)
+        .l1_rsp_data         (l1_rsp_data),
+        .l1_write_done       (l1_write_done)
     );
 
     // slide unit

@@ -10,7 +10,7 @@ module vpu_l1_crossbar (
     input  wire [39:0]   req_wstrb,
     output reg  [4:0]    rsp_valid,
     output reg  [319:0]  rsp_data,
-    output reg           axi_write_done,
+    output reg  [4:0]    write_done,
     output wire          conflict,
     output wire [15:0]   bank_access,
     output wire [15:0]   bank_write,
@@ -44,7 +44,7 @@ module vpu_l1_crossbar (
     wire          activity;
 
     // runs while anything is queued or in flight, and until the slice readies have risen after reset
-    assign activity = (|req_valid) | (|head_valid) | (|rsp_pending) | (|rsp_valid) | axi_write_done | ~(&req_ready);
+    assign activity = (|req_valid) | (|head_valid) | (|rsp_pending) | (|rsp_valid) | (|write_done) | ~(&req_ready);
 
     clock_gate u_gate (
         .clk         (clk),
@@ -176,17 +176,17 @@ module vpu_l1_crossbar (
     // a head that waits while its bank serves another requester
     assign conflict = |(head_valid & ~granted & ~released);
 
-    // read responses, a fixed two edges after the grant
+    // read responses a fixed two edges after the grant, write completions once the bank is written
     integer k;
     always @(posedge crossbar_clk) begin
         if (!rst_n) begin
             rsp_pending    <= 5'd0;
             rsp_valid      <= 5'd0;
-            axi_write_done <= 1'b0;
+            write_done     <= 5'd0;
         end else begin
             rsp_pending    <= granted & ~head_write;
             rsp_valid      <= rsp_pending;
-            axi_write_done <= (granted[4] & head_write[4] & ~head_partial[4]) | released[4];
+            write_done     <= (granted & head_write & ~head_partial) | released;
         end
     end
 

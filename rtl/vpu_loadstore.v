@@ -14,6 +14,7 @@ module vpu_loadstore (
     output reg  [31:0]  pending_read,
     output reg  [31:0]  pending_write,
     output wire         busy,
+    output wire         store_pending,
 
     output wire         read2_request,
     output wire [5:0]   read2_row,
@@ -36,7 +37,8 @@ module vpu_loadstore (
     output wire [63:0]  l1_req_wdata,
     output wire [7:0]   l1_req_wstrb,
     input  wire         l1_rsp_valid,
-    input  wire [63:0]  l1_rsp_data
+    input  wire [63:0]  l1_rsp_data,
+    input  wire         l1_write_done
 );
 
     // input register on the unit's parent clock
@@ -398,7 +400,20 @@ module vpu_loadstore (
         end
     end
 
+    // writes from the request slice to the bank, at most two in each slice and one completing
+    reg [2:0] writes_out;
+
+    always @(posedge unit_clk) begin
+        if (!rst_n)
+            writes_out <= 3'd0;
+        else
+            writes_out <= writes_out + {2'd0, transfer & is_store} - {2'd0, l1_write_done};
+    end
+
+    // a scalar result waits until every earlier store is in the banks
+    assign store_pending = (in_valid & in_store) | (active & is_store) | (writes_out != 3'd0);
+
     assign busy = in_valid | active | l1_req_valid | response_valid | (queue_count != 3'd0) |
-                  row_pending | (slots_out != 3'd0);
+                  row_pending | (slots_out != 3'd0) | (writes_out != 3'd0);
 
 endmodule
