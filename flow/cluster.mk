@@ -8,13 +8,15 @@ cluster_engine_views := build/engine/views
 cluster_engine_inputs := $(cluster_engine_views)/vpu_engine.lef $(cluster_engine_views)/vpu_engine_slow.lib \
 	$(cluster_engine_views)/vpu_engine_fast.lib
 cluster_backend_lefs := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(cluster_engine_views)/vpu_engine.lef
-cluster_backend_env = LEVEL=cluster SDC=$(SDC_DIR)/vpu_cluster.func.sdc DIE_SIZE="$(cluster_die_size)" \
+cluster_backend_env = LEVEL=cluster SDC=$(SDC_DIR)/vpu_cluster.func.sdc SHIFT_SDC=$(SDC_DIR)/vpu_cluster.shift.sdc \
+	DIE_SIZE="$(cluster_die_size)" \
 	MACRO_LEFS="$(cluster_backend_lefs)" \
 	MACRO_LIBS="$(LIB_DIR)/fakeram_256x64.lib $(cluster_engine_views)/vpu_engine_slow.lib" \
 	FAST_LIBS="$(call corner_libs,FF)" \
 	FAST_MACRO_LIBS="$(LIB_DIR)/fakeram_256x64.lib $(cluster_engine_views)/vpu_engine_fast.lib" \
 	LAYOUT_HOOKS="$(cluster_layout_hooks)"
-cluster_backend_scripts = flow/common.tcl flow/cluster/backend.tcl build/cluster/yield_rules.tcl $(cluster_layout_hooks)
+cluster_backend_scripts = flow/common.tcl flow/cluster/backend.tcl build/cluster/yield_rules.tcl $(cluster_layout_hooks) \
+	$(SDC_DIR)/vpu_cluster.func.sdc $(SDC_DIR)/vpu_cluster.shift.sdc
 
 build/cluster/5_cts.stamp: build/cluster/4_place.odb build/cluster/yield_rules.tcl $(cluster_engine_inputs) FORCE
 	@$(call stamp,build/cluster/4_place.odb $(cluster_backend_scripts) $(cluster_engine_inputs) flow/cluster/cts.tcl,$(cluster_backend_env))

@@ -30,8 +30,10 @@ proc timing_setup_propagated {} {
     set_propagated_clock [all_clocks]
 }
 
-# worst setup and hold slack at each corner, added to the stage's timing summary
-proc report_corner_slacks {name} {
+# worst setup and hold slack of a mode at each corner, added to the stage's timing summary;
+# the functional mode's lines keep their names, those of other modes are prefixed
+proc report_corner_slacks {name {mode func}} {
+    set prefix [expr {$mode eq "func" ? "" : "${mode}_"}]
     set report [open $::build/$name.timing.txt a]
     foreach corner {slow fast} {
         foreach {check side} {setup max hold min} {
@@ -43,14 +45,143 @@ proc report_corner_slacks {name} {
                 }
             }
             set slack [expr {$worst eq "" ? "none" : [format %.4f [expr {$worst / 1000.0}]]}]
-            puts $report "worst_${check}_slack_${corner}_ns $slack"
+            puts $report "${prefix}worst_${check}_slack_${corner}_ns $slack"
         }
     }
-    puts $report "hold_tns_ns [format %.4f [expr {[sta::total_negative_slack_cmd min] * 1e9}]]"
+    puts $report "${prefix}hold_tns_ns [format %.4f [expr {[sta::total_negative_slack_cmd min] * 1e9}]]"
     close $report
     report_checks -path_delay min -group_path_count 10 -format end
     report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
-        > $::build/$name.hold_paths.txt
+        > $::build/$name.${prefix}hold_paths.txt
+}
+
+# The scan ports are false paths in the functional constraints, so the shift mode gets its
+# own look at hold, as in the engine. Its constraints replace the functional ones for the
+# rest of the session.
+# While shifting, every flop takes its scan input, so only the scan paths are repaired in this
+# mode. Padding the data inputs for the shift clock would only cost functional setup, and
+# the functional repair has already given them their hold.
+proc time_shift_mode {} {
+    set_mode shift
+    read_constraints $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+    set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}
+
+# Hold repair may use the delay cells, which synthesis leaves out: one stands for several
+# buffers in the crowded port strip.
+proc repair_hold {margin} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $delay_cells
+}
+
+# Port buffers
+# A port that switches and meets logic gets a buffer of its own beside its pin: an input
+# where any load is not a buffer (a cell, an engine or a bank), an output whose driver is
+# not one. The clocks are left to the tree and outputs driven by a tie cell never switch.
+# The buffers are put in by hand on the database, so inputs under case analysis (test_mode,
+# scan_en) and the scan ports get theirs too, which the layout tool's port buffering leaves
+# out. As in the engine, the port keeps the net of its own name and the logic moves to a
+# new net, since a written netlist with a plain net named like a port bit reads back as two
+# drivers. The buffers are kept from the repairs, which otherwise remove buffers they did
+# not place themselves, and so stay beside their pins through every later stage.
+proc is_buffer_master {master} {
+    return [regexp {^(BUF|HB)} [$master getName]]
+}
+
+# the ports that switch and meet logic with no buffer between, as a list of names
+proc unbuffered_ports {} {
+    set ports {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set input [expr {[$term getIoType] eq "INPUT"}]
+        set bare 0
+        foreach pin [$net getITerms] {
+            set master [[$pin getInst] getMaster]
+            if {[[$pin getMTerm] getSigType] eq "CLOCK"} {
+                set bare 0
+                break
+            }
+            set driving [$pin isOutputSignal]
+            if {$input ? !$driving : $driving} {
+                if {!$input && [string match TIE* [$master getName]]} {
+                    continue
+                }
+                if {![is_buffer_master $master]} {
+                    set bare 1
+                }
+            }
+        }
+        if {$bare} {
+            lappend ports [$term getName]
+        }
+    }
+    return $ports
+}
+
+proc buffer_port {term master} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set net [$term getNet]
+    set name [regsub -all {[][]} [$term getName] _]
+    set buffer [odb::dbInst_create $block $master port_buffer_$name]
+    set logic_net [odb::dbNet_create $block port_logic_$name]
+    foreach pin [$net getITerms] {
+        $pin disconnect
+        $pin connect $logic_net
+    }
+    if {[$term getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $logic_net
+    } else {
+        [$buffer findITerm A] connect $logic_net
+        [$buffer findITerm Y] connect $net
+    }
+    lassign [list [[$term getBBox] xMin] [[$term getBBox] yMin]] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+}
+
+proc buffer_logic_ports {} {
+    set block [ord::get_db_block]
+    # The repairs leave the port buffers alone and never see the nets held by case analysis,
+    # so test_mode and scan_en, which cross the die to the clock gates and engines, get a
+    # strong buffer, and every other port one that needs no upsizing.
+    set names [unbuffered_ports]
+    foreach name $names {
+        set master [expr {$name in {test_mode scan_en} ? "BUFx6f_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
+        buffer_port [$block findBTerm $name] [[ord::get_db] findMaster $master]
+    }
+    puts "port buffers: [llength $names]"
+    return [llength $names]
+}
+
+# port buffers, ports still bare and hold buffers, added to the stage's timing summary
+proc report_buffer_counts {name} {
+    set port_buffers 0
+    set hold_buffers 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match port_buffer_* [$inst getName]]} {
+            incr port_buffers
+        } elseif {[string match hold* [$inst getName]]} {
+            incr hold_buffers
+        }
+    }
+    set bare [unbuffered_ports]
+    set report [open $::build/$name.timing.txt a]
+    puts $report "port_buffers $port_buffers"
+    puts $report "unbuffered_ports [llength $bare] [lrange $bare 0 9]"
+    puts $report "hold_buffers $hold_buffers"
+    close $report
 }
 
 # rising clock arrival at a pin as {early late}, in ps

@@ -1,10 +1,16 @@
 source flow/cluster/backend.tcl
 load_stage 4_place
 source_layout_hooks
+
+# port buffers before the tree and the repairs (backend.tcl), legalised with the yield rules on
+buffer_logic_ports
+global_connect
+
 timing_setup
 set_routing_layers -signal $signal_layers
 set ::env(YIELD_RULES_REPORT) $build/5_cts.yield_rules.rpt
 apply_yield_rules
+detailed_placement
 
 # clock wires are estimated as the M6 spine, not the platform's mean clock layer
 set_wire_rc -clock -layer M6
@@ -41,12 +47,7 @@ report_corner_slacks 5_cts_built
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin 10
-# Hold repair may use the delay cells, which synthesis leaves out: one stands for several
-# buffers in the crowded port strip.
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $delay_cells
+repair_hold 5
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -55,5 +56,20 @@ report_cts -out_file $build/5_cts.cts.txt
 report_clock_sinks 5_cts
 report_stage_timing 5_cts
 report_corner_slacks 5_cts
+
+# hold in shift mode
+# The functional constraints make the scan ports false paths, so the repairs above never saw
+# hold from scan_in to the first flop of each chain. Hold is repaired again with the shift
+# constraints in place of the functional ones, as in the engine. It only adds delay before
+# the failing ends, and the next stage times the saved database in the functional mode again.
+time_shift_mode
+estimate_parasitics -placement
+repair_hold 5
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corner_slacks 5_cts shift
+report_buffer_counts 5_cts
+
 report_design_area
 save_stage 5_cts

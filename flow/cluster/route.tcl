@@ -20,7 +20,8 @@ puts "trunk nets: [llength $trunk_nets]"
 hold_nets_to_layers $trunk_nets M6-M7
 
 # global route
-file delete -force $build/6_route.congestion.rpt $build/6_route.congestion_repaired.rpt
+file delete -force $build/6_route.congestion.rpt $build/6_route.congestion_repaired.rpt \
+    $build/6_route.congestion_shift.rpt
 global_route -congestion_report_file $build/6_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 6_global_first
@@ -30,16 +31,28 @@ report_corner_slacks 6_global_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $delay_cells
+repair_hold 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_route.congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_clock_sinks 6_global
 report_stage_timing 6_global
 report_corner_slacks 6_global
+set period [get_property [get_clocks clk] period]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# hold in shift mode, on the global routes, with the shift constraints in place of the
+# functional ones as at the clock tree (cts.tcl)
+time_shift_mode
+global_route -start_incremental
+repair_hold 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/6_route.congestion_shift.rpt
+estimate_parasitics -global_routing
+report_corner_slacks 6_global shift
+report_buffer_counts 6_global
+set hold_slack [expr {min($hold_slack, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
 
 # Overflow where the plan expects routing to crowd: the port strip at the west edge, and
 # the crossbar at mid-height on the west side of the bank columns, where the clock trunks
@@ -67,10 +80,12 @@ set markers 0
 # The router writes the report only where some gcell is overfull, and stops on overflow
 # that it can't pass on to detailed routing, so a missing report means none.
 set congestion_lines {}
-if {[file exists $build/6_route.congestion_repaired.rpt]} {
-    set congestion [open $build/6_route.congestion_repaired.rpt]
-    set congestion_lines [split [read $congestion] \n]
-    close $congestion
+foreach congestion_file {6_route.congestion_repaired.rpt 6_route.congestion_shift.rpt} {
+    if {[file exists $build/$congestion_file]} {
+        set congestion [open $build/$congestion_file]
+        lappend congestion_lines {*}[split [read $congestion] \n]
+        close $congestion
+    }
 }
 foreach line $congestion_lines {
     if {![regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} continue
@@ -98,10 +113,8 @@ dict for {name box} $regions {
 close $report
 
 # Detailed routing starts only from a global route without overflow, which global_route
-# guarantees by stopping otherwise, and with setup and hold within 1% of the period.
-set period [get_property [get_clocks clk] period]
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# guarantees by stopping otherwise, and with setup and hold within 1% of the functional
+# period: setup and hold of the functional mode, hold of the shift mode.
 if {$setup_slack < -0.01 * $period || $hold_slack < -0.01 * $period} {
     error "global route: setup slack $setup_slack ps, hold slack $hold_slack ps, too far from the period for detailed routing"
 }

@@ -49,8 +49,11 @@ foreach term [[ord::get_db_block] getBTerms] {
             }
         }
     }
+    # test_mode is held by case analysis, so the repairs never size its long net to the
+    # clock gates: it gets a strong buffer from the start
     if {$meets_logic} {
-        buffer_port $term [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+        set master [expr {[$term getName] eq "test_mode" ? "BUFx6f_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+        buffer_port $term [[ord::get_db] findMaster $master]
         incr buffered
     }
 }
