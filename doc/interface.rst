@@ -86,7 +86,7 @@ axi_awvalid    in    1
 axi_awready    out   1
 axi_wdata      in    128   write data channel
 axi_wstrb      in    16
-axi_wlast      in    1
+axi_wlast      in    1     not used: the port ends a write burst by counting AWLEN + 1 beats
 axi_wvalid     in    1
 axi_wready     out   1
 axi_bid        out   4     write response channel

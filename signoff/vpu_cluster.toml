@@ -6,6 +6,11 @@ synth = "build/cluster/synth.v"
 def = "build/cluster/final.def"
 gds = "build/cluster/final.gds"
 
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast"]
+reason = "the AXI port ends each write burst by counting AWLEN + 1 beats, as interface.rst states, so WLAST carries nothing it needs"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vpu_cluster.func.sdc"]
@@ -66,9 +71,10 @@ reason = "outside resets, each through a two-flop synchronizer in the domain it 
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "while shifting every synchronizer flop takes its scan input, so the reset inputs reach no flop"
+from = ["scan_in"]
+to = ["u_engine*.scan_in"]
+modes = ["func"]
+reason = "scan-only path: the engines' chain heads take scan_in only while scan_en is 1; in func scan_en = 0 holds every scan flop on its data input, so the port is a false path there (constraints/vpu_cluster.func.sdc) and is timed against clk in the shift mode alone (vpu_cluster.shift.sdc, 40% of the period)"
 
 [[crossing]]
 scheme = "synchroniser"
