@@ -165,3 +165,22 @@ check-floorplan-engine: build/engine/4_place.odb
 
 check-floorplan-selftest:
 	scripts/check_floorplan_selftest.sh
+
+# every level from the sources to GDS, the sign-off of each and the own checks, in order; the
+# run goes on past a failed check and fails at the end, listing what failed (outside CI)
+signoff_steps := finish-engine views-engine signoff-engine check-fourstate check-scan-engine check-rules-engine \
+	check-floorplan-engine finish-cluster views-cluster signoff-cluster check-scan-cluster check-rules-cluster \
+	check-floorplan-cluster check-flat-timing check-targets
+signoff_needed := finish-engine views-engine finish-cluster views-cluster
+
+.PHONY: signoff
+signoff:
+	@mkdir -p build/signoff; failed=""; \
+	for step in $(signoff_steps); do \
+		echo "== $$step"; \
+		if ! $(MAKE) --no-print-directory $$step > build/signoff/make_$$step.log 2>&1; then \
+			tail -5 build/signoff/make_$$step.log; failed="$$failed $$step"; \
+			case " $(signoff_needed) " in *" $$step "*) echo "FAIL $$step: the later steps need it"; break;; esac; \
+		fi; \
+	done; \
+	if [ -z "$$failed" ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL:$$failed"; exit 1; fi
