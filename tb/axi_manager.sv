@@ -43,6 +43,9 @@ module axi_manager (
   axi_burst ar_queue [$];
   axi_burst r_queue [$];
 
+  // judging starts after reset
+  bit armed = 0;
+
   int aw_gap_pct = 0;
   int w_gap_pct = 0;
   int ar_gap_pct = 0;
@@ -178,160 +181,176 @@ module axi_manager (
     bit w_offer;
     bit ar_offer;
     cycle++;
-    aw_offer = axi_awvalid;
-    w_offer = axi_wvalid;
-    ar_offer = axi_arvalid;
+    if (!armed) begin
+      last_bvalid = 0;
+      last_rvalid = 0;
+      axi_awvalid <= 0;
+      axi_wvalid <= 0;
+      axi_arvalid <= 0;
+      axi_bready <= 0;
+      axi_rready <= 0;
+    end else begin
+      aw_offer = axi_awvalid;
+      w_offer = axi_wvalid;
+      ar_offer = axi_arvalid;
 
-    // response channel rules
-    if (!hold && last_bvalid && !last_bready && (!axi_bvalid || {axi_bid, axi_bresp} != last_b))
-      fail("B changed or dropped while waiting for bready");
-    if (!hold && last_rvalid && !last_rready &&
-        (!axi_rvalid || {axi_rid, axi_rdata, axi_rresp, axi_rlast} != last_r))
-      fail("R changed or dropped while waiting for rready");
-    last_bvalid = axi_bvalid;
-    last_bready = axi_bready;
-    last_b = {axi_bid, axi_bresp};
-    last_rvalid = axi_rvalid;
-    last_rready = axi_rready;
-    last_r = {axi_rid, axi_rdata, axi_rresp, axi_rlast};
+      // response channel rules
+      if (!hold && last_bvalid && !last_bready && (!axi_bvalid || {axi_bid, axi_bresp} != last_b))
+        fail("B changed or dropped while waiting for bready");
+      if (!hold && last_rvalid && !last_rready &&
+          (!axi_rvalid || {axi_rid, axi_rdata, axi_rresp, axi_rlast} != last_r))
+        fail("R changed or dropped while waiting for rready");
+      last_bvalid = axi_bvalid;
+      last_bready = axi_bready;
+      last_b = {axi_bid, axi_bresp};
+      last_rvalid = axi_rvalid;
+      last_rready = axi_rready;
+      last_r = {axi_rid, axi_rdata, axi_rresp, axi_rlast};
 
-    if (!hold) begin
-      // write response: one per burst, in address order, after its last beat
-      if (trace && axi_bvalid && axi_bready) $display("axi cycle %0d: B id %0d resp %0d", cycle, axi_bid, axi_bresp);
-      if (trace && axi_rvalid && axi_rready)
-        $display("axi cycle %0d: R id %0d data %032h resp %0d last %0d", cycle, axi_rid, axi_rdata, axi_rresp, axi_rlast);
-      if (trace && axi_awvalid && axi_awready)
-        $display("axi cycle %0d: AW id %0d addr %08h len %0d size %0d burst %0d", cycle, axi_awid, axi_awaddr, axi_awlen,
-                 axi_awsize, axi_awburst);
-      if (trace && axi_arvalid && axi_arready)
-        $display("axi cycle %0d: AR id %0d addr %08h len %0d size %0d burst %0d", cycle, axi_arid, axi_araddr, axi_arlen,
-                 axi_arsize, axi_arburst);
-      if (trace && axi_wvalid && axi_wready)
-        $display("axi cycle %0d: W data %032h strb %04h last %0d", cycle, axi_wdata, axi_wstrb, axi_wlast);
-      if (axi_bvalid && axi_bready) begin
-        if (b_queue.size() == 0) begin
-          fail($sformatf("B id %0d resp %0d with no finished write burst (lost or repeated)", axi_bid, axi_bresp));
-        end else begin
-          axi_burst burst;
-          burst = b_queue.pop_front();
-          if (axi_bid !== burst.id || axi_bresp !== burst.write_response())
-            fail($sformatf("write %08h len %0d size %0d burst %0d: B id %0d resp %0d, expected id %0d resp %0d",
-                           burst.addr, burst.len, burst.size, burst.burst, axi_bid, axi_bresp, burst.id,
-                           burst.write_response()));
-          if (axi_bresp == 2'b10) slverr_seen++;
-          if (update_model) apply_write(burst);
-          burst.done_cycle = cycle;
-          writes_done++;
+      if (!hold) begin
+        // write response: one per burst, in address order, after its last beat
+        if (trace && axi_bvalid && axi_bready) $display("axi cycle %0d: B id %0d resp %0d", cycle, axi_bid, axi_bresp);
+        if (trace && axi_rvalid && axi_rready)
+          $display("axi cycle %0d: R id %0d data %032h resp %0d last %0d", cycle, axi_rid, axi_rdata, axi_rresp, axi_rlast);
+        if (trace && axi_awvalid && axi_awready)
+          $display("axi cycle %0d: AW id %0d addr %08h len %0d size %0d burst %0d", cycle, axi_awid, axi_awaddr, axi_awlen,
+                   axi_awsize, axi_awburst);
+        if (trace && axi_arvalid && axi_arready)
+          $display("axi cycle %0d: AR id %0d addr %08h len %0d size %0d burst %0d", cycle, axi_arid, axi_araddr, axi_arlen,
+                   axi_arsize, axi_arburst);
+        if (trace && axi_wvalid && axi_wready)
+          $display("axi cycle %0d: W data %032h strb %04h last %0d", cycle, axi_wdata, axi_wstrb, axi_wlast);
+        if (axi_bvalid && axi_bready) begin
+          if (b_queue.size() == 0) begin
+            fail($sformatf("B id %0d resp %0d with no finished write burst (lost or repeated)", axi_bid, axi_bresp));
+          end else begin
+            axi_burst burst;
+            burst = b_queue.pop_front();
+            if (axi_bid !== burst.id || axi_bresp !== burst.write_response())
+              fail($sformatf("write %08h len %0d size %0d burst %0d: B id %0d resp %0d, expected id %0d resp %0d",
+                             burst.addr, burst.len, burst.size, burst.burst, axi_bid, axi_bresp, burst.id,
+                             burst.write_response()));
+            if (axi_bresp == 2'b10) slverr_seen++;
+            if (observer != null) begin
+              int bytes [$];
+              burst.written_bytes(bytes);
+              observer.axi_response(bytes, burst.first_beat_time);
+            end
+            if (update_model) apply_write(burst);
+            burst.done_cycle = cycle;
+            writes_done++;
+          end
         end
-      end
 
-      // read data, in address order, compared lane by lane with the model
-      if (axi_rvalid && axi_rready) begin
-        beats_read++;
-        read_data.push_back(axi_rdata);
-        read_resp.push_back(axi_rresp);
-        if (r_queue.size() == 0) begin
-          fail($sformatf("R beat id %0d with no read burst outstanding (lost or repeated)", axi_rid));
-        end else begin
-          axi_burst burst;
-          int n;
-          logic [31:0] address;
-          logic [15:0] lanes;
-          logic [1:0] resp;
-          burst = r_queue[0];
-          n = burst.beats_seen;
-          address = burst.beat_address(n) & ~32'hf;
-          lanes = burst.lanes(n);
-          resp = burst.beat_performed(n) ? 2'b00 : 2'b10;
-          if (axi_rid !== burst.id || axi_rresp !== resp || axi_rlast !== (n == burst.beats() - 1))
-            fail($sformatf("read %08h beat %0d: id %0d resp %0d last %0d, expected id %0d resp %0d last %0d",
-                           burst.addr, n, axi_rid, axi_rresp, axi_rlast, burst.id, resp,
-                           n == burst.beats() - 1));
-          if (axi_rresp == 2'b10) slverr_seen++;
-          if (update_model) begin
-            for (int lane = 0; lane < 16; lane++) begin
-              if (lanes[lane]) begin
-                logic [7:0] expect_byte;
-                expect_byte = resp == 2'b00 ? l1[15'(address + 32'(lane))] : 8'h00;
-                if (axi_rdata[8 * lane +: 8] !== expect_byte)
-                  fail($sformatf("read %08h beat %0d address %08h: byte %0d is %02h, expected %02h",
-                                 burst.addr, n, address + 32'(lane), lane, axi_rdata[8 * lane +: 8],
-                                 expect_byte));
+        // read data, in address order, compared lane by lane with the model
+        if (axi_rvalid && axi_rready) begin
+          beats_read++;
+          read_data.push_back(axi_rdata);
+          read_resp.push_back(axi_rresp);
+          if (r_queue.size() == 0) begin
+            fail($sformatf("R beat id %0d with no read burst outstanding (lost or repeated)", axi_rid));
+          end else begin
+            axi_burst burst;
+            int n;
+            logic [31:0] address;
+            logic [15:0] lanes;
+            logic [1:0] resp;
+            burst = r_queue[0];
+            n = burst.beats_seen;
+            address = burst.beat_address(n) & ~32'hf;
+            lanes = burst.lanes(n);
+            resp = burst.beat_performed(n) ? 2'b00 : 2'b10;
+            if (axi_rid !== burst.id || axi_rresp !== resp || axi_rlast !== (n == burst.beats() - 1))
+              fail($sformatf("read %08h beat %0d: id %0d resp %0d last %0d, expected id %0d resp %0d last %0d",
+                             burst.addr, n, axi_rid, axi_rresp, axi_rlast, burst.id, resp,
+                             n == burst.beats() - 1));
+            if (axi_rresp == 2'b10) slverr_seen++;
+            if (update_model) begin
+              for (int lane = 0; lane < 16; lane++) begin
+                if (lanes[lane]) begin
+                  logic [7:0] expect_byte;
+                  expect_byte = resp == 2'b00 ? l1[15'(address + 32'(lane))] : 8'h00;
+                  if (axi_rdata[8 * lane +: 8] !== expect_byte)
+                    fail($sformatf("read %08h beat %0d address %08h: byte %0d is %02h, expected %02h",
+                                   burst.addr, n, address + 32'(lane), lane, axi_rdata[8 * lane +: 8],
+                                   expect_byte));
+                end
               end
             end
-          end
-          burst.beats_seen++;
-          if (burst.beats_seen == burst.beats()) begin
-            void'(r_queue.pop_front());
-            burst.done_cycle = cycle;
-            reads_done++;
+            burst.beats_seen++;
+            if (burst.beats_seen == burst.beats()) begin
+              void'(r_queue.pop_front());
+              burst.done_cycle = cycle;
+              reads_done++;
+            end
           end
         end
-      end
 
-      // write address
-      if (axi_awvalid && axi_awready) begin
-        axi_burst burst;
-        burst = aw_queue.pop_front();
-        burst.address_sent = 1;
-        if (burst.beats_sent == burst.beats()) b_queue.push_back(burst);
+        // write address
+        if (axi_awvalid && axi_awready) begin
+          axi_burst burst;
+          burst = aw_queue.pop_front();
+          burst.address_sent = 1;
+          if (burst.beats_sent == burst.beats()) b_queue.push_back(burst);
+          aw_offer = 0;
+        end
+
+        // write data
+        if (axi_wvalid && axi_wready) begin
+          axi_burst burst;
+          burst = w_queue[0];
+          if (burst.beats_sent == 0) burst.first_beat_time = $time;
+          burst.beats_sent++;
+          beats_written++;
+          if (burst.beats_sent == burst.beats()) begin
+            void'(w_queue.pop_front());
+            if (burst.address_sent) b_queue.push_back(burst);
+          end
+          w_offer = 0;
+        end
+
+        // read address
+        if (axi_arvalid && axi_arready) begin
+          r_queue.push_back(ar_queue.pop_front());
+          ar_offer = 0;
+        end
+
+        // next offers, with random gaps
+        if (!aw_offer && aw_queue.size() > 0 && !rng.percent(aw_gap_pct)) begin
+          axi_awid <= aw_queue[0].id;
+          axi_awaddr <= aw_queue[0].addr;
+          axi_awlen <= aw_queue[0].len;
+          axi_awsize <= aw_queue[0].size;
+          axi_awburst <= aw_queue[0].burst;
+          aw_offer = 1;
+        end
+        if (!w_offer && w_queue.size() > 0 && !rng.percent(w_gap_pct) &&
+            (data_before_address || w_queue[0].address_sent || aw_offer)) begin
+          axi_wdata <= w_queue[0].data[w_queue[0].beats_sent];
+          axi_wstrb <= w_queue[0].strb[w_queue[0].beats_sent];
+          axi_wlast <= (w_queue[0].beats_sent == w_queue[0].beats() - 1);
+          w_offer = 1;
+        end
+        if (!ar_offer && ar_queue.size() > 0 && !rng.percent(ar_gap_pct)) begin
+          axi_arid <= ar_queue[0].id;
+          axi_araddr <= ar_queue[0].addr;
+          axi_arlen <= ar_queue[0].len;
+          axi_arsize <= ar_queue[0].size;
+          axi_arburst <= ar_queue[0].burst;
+          ar_offer = 1;
+        end
+      end else begin
         aw_offer = 0;
-      end
-
-      // write data
-      if (axi_wvalid && axi_wready) begin
-        axi_burst burst;
-        burst = w_queue[0];
-        burst.beats_sent++;
-        beats_written++;
-        if (burst.beats_sent == burst.beats()) begin
-          void'(w_queue.pop_front());
-          if (burst.address_sent) b_queue.push_back(burst);
-        end
         w_offer = 0;
-      end
-
-      // read address
-      if (axi_arvalid && axi_arready) begin
-        r_queue.push_back(ar_queue.pop_front());
         ar_offer = 0;
       end
 
-      // next offers, with random gaps
-      if (!aw_offer && aw_queue.size() > 0 && !rng.percent(aw_gap_pct)) begin
-        axi_awid <= aw_queue[0].id;
-        axi_awaddr <= aw_queue[0].addr;
-        axi_awlen <= aw_queue[0].len;
-        axi_awsize <= aw_queue[0].size;
-        axi_awburst <= aw_queue[0].burst;
-        aw_offer = 1;
-      end
-      if (!w_offer && w_queue.size() > 0 && !rng.percent(w_gap_pct) &&
-          (data_before_address || w_queue[0].address_sent || aw_offer)) begin
-        axi_wdata <= w_queue[0].data[w_queue[0].beats_sent];
-        axi_wstrb <= w_queue[0].strb[w_queue[0].beats_sent];
-        axi_wlast <= (w_queue[0].beats_sent == w_queue[0].beats() - 1);
-        w_offer = 1;
-      end
-      if (!ar_offer && ar_queue.size() > 0 && !rng.percent(ar_gap_pct)) begin
-        axi_arid <= ar_queue[0].id;
-        axi_araddr <= ar_queue[0].addr;
-        axi_arlen <= ar_queue[0].len;
-        axi_arsize <= ar_queue[0].size;
-        axi_arburst <= ar_queue[0].burst;
-        ar_offer = 1;
-      end
-    end else begin
-      aw_offer = 0;
-      w_offer = 0;
-      ar_offer = 0;
+      axi_awvalid <= aw_offer;
+      axi_wvalid <= w_offer;
+      axi_arvalid <= ar_offer;
+      axi_bready <= !hold && rng.percent(b_ready_pct);
+      axi_rready <= !hold && rng.percent(r_ready_pct);
     end
-
-    axi_awvalid <= aw_offer;
-    axi_wvalid <= w_offer;
-    axi_arvalid <= ar_offer;
-    axi_bready <= !hold && rng.percent(b_ready_pct);
-    axi_rready <= !hold && rng.percent(r_ready_pct);
   end
 
 endmodule

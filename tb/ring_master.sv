@@ -37,6 +37,9 @@ module ring_master (
   bit response_header_seen = 0;
   logic [31:0] response_header;
 
+  // judging starts after reset
+  bit armed = 0;
+
   bit hold = 0;
   int tickets_taken = 0;
   int tickets_served = 0;
@@ -47,6 +50,8 @@ module ring_master (
   int responses = 0;
   int forwarded_words = 0;
   int backlog = 0;
+  longint response_cycle = 0;
+  longint forward_cycles [$];
   logic [7:0] next_tag = 0;
 
   initial begin
@@ -157,84 +162,91 @@ module ring_master (
 
   always @(posedge ring_clk) begin
     cycle++;
-    if (hold) begin
+    if (!armed) begin
       ring_in_valid <= 0;
       ring_in_data <= 0;
     end else begin
-      // outgoing words: a forwarded word, or a response of two consecutive words
-      if (request_returned) begin
-        request_returned = 0;
-        if (!ring_out_valid || ring_out_data !== request_data) begin
-          fail("returned request split: its data word did not follow the header");
-        end else begin
-          send_word(request_header, 0);
-          send_word(request_data, 0);
-          requests_returned++;
-        end
-      end else if (response_header_seen) begin
-        response_header_seen = 0;
-        if (!ring_out_valid) begin
-          fail("response split: no data word after the header");
-        end else begin
-          response_data = ring_out_data;
-          if (response_header[30] && ring_out_data !== 32'h0)
-            fail($sformatf("write response carries data %08h", ring_out_data));
-          response_done = 1;
-          waiting = 0;
-        end
-      end else if (ring_out_valid) begin
-        if (trace) $display("ring cycle %0d: out %08h", cycle, ring_out_data);
-        if (forward_queue.size() > 0 && ring_out_data === forward_queue[0].word) begin
-          forward_t entry;
-          longint delay;
-          entry = forward_queue.pop_front();
-          delay = cycle - entry.arrival;
-          forwarded_words++;
-          if (delay < 1 || (backlog == 0 && delay != 1) || delay > 1 + backlog)
-            fail($sformatf("word %08h forwarded after %0d cycles (backlog %0d)", entry.word, delay, backlog));
-          if (delay == 1) backlog = 0;
-        end else if (waiting && ring_out_data[31] && ring_out_data[29:24] == cluster_id &&
-                     ring_out_data[23:16] == request_header[23:16]) begin
-          response_header = ring_out_data;
-          response_header_seen = 1;
-          response_status = ring_out_data[15:14];
-          responses++;
-          if (ring_out_data[30] !== request_header[30] || ring_out_data[13:0] !== {2'b00, request_header[11:0]})
-            fail($sformatf("response header %08h does not match request %08h", ring_out_data, request_header));
-          if (ring_out_data[15:14] == 2'b11)
-            fail($sformatf("response header %08h has a reserved status", ring_out_data));
-          // words arriving meanwhile are held back behind the response
-          backlog = backlog + 2;
-        end else if (waiting && resend_returned && ring_out_data === request_header) begin
-          // the node was still busy and forwarded the request, so it is sent again
-          request_returned = 1;
-        end else begin
-          fail($sformatf("unexpected ring word %08h (expected %s)", ring_out_data,
-                         forward_queue.size() > 0 ? $sformatf("forwarded %08h", forward_queue[0].word) :
-                         waiting ? "a response" : "nothing"));
-        end
-      end else if (forward_queue.size() == 0 || forward_queue[0].arrival >= cycle) begin
-        backlog = 0;
-      end
-
-      // overdue forwarded words are lost
-      if (forward_queue.size() > 0 && cycle - forward_queue[0].arrival > 8 + backlog) begin
-        fail($sformatf("forwarded word %08h lost", forward_queue[0].word));
-        void'(forward_queue.pop_front());
-      end
-
-      // next word in; it is taken by the node at the next edge
-      if (send_queue.size() > 0) begin
-        slot_t slot;
-        bit valid;
-        slot = send_queue.pop_front();
-        valid = send_valid.pop_front();
-        ring_in_valid <= valid;
-        ring_in_data <= valid ? slot.word : 32'h0;
-        if (valid && slot.forwarded) forward_queue.push_back('{slot.word, cycle + 1});
-      end else begin
+      if (hold) begin
         ring_in_valid <= 0;
         ring_in_data <= 0;
+      end else begin
+        // outgoing words: a forwarded word, or a response of two consecutive words
+        if (request_returned) begin
+          request_returned = 0;
+          if (!ring_out_valid || ring_out_data !== request_data) begin
+            fail("returned request split: its data word did not follow the header");
+          end else begin
+            send_word(request_header, 0);
+            send_word(request_data, 0);
+            requests_returned++;
+          end
+        end else if (response_header_seen) begin
+          response_header_seen = 0;
+          if (!ring_out_valid) begin
+            fail("response split: no data word after the header");
+          end else begin
+            response_data = ring_out_data;
+            if (response_header[30] && ring_out_data !== 32'h0)
+              fail($sformatf("write response carries data %08h", ring_out_data));
+            response_done = 1;
+            waiting = 0;
+          end
+        end else if (ring_out_valid) begin
+          if (trace) $display("ring cycle %0d: out %08h", cycle, ring_out_data);
+          if (forward_queue.size() > 0 && ring_out_data === forward_queue[0].word) begin
+            forward_t entry;
+            longint delay;
+            entry = forward_queue.pop_front();
+            delay = cycle - entry.arrival;
+            forwarded_words++;
+            forward_cycles.push_back(cycle);
+            if (delay < 1 || (backlog == 0 && delay != 1) || delay > 1 + backlog)
+              fail($sformatf("word %08h forwarded after %0d cycles (backlog %0d)", entry.word, delay, backlog));
+            if (delay == 1) backlog = 0;
+          end else if (waiting && ring_out_data[31] && ring_out_data[29:24] == cluster_id &&
+                       ring_out_data[23:16] == request_header[23:16]) begin
+            response_header = ring_out_data;
+            response_header_seen = 1;
+            response_status = ring_out_data[15:14];
+            response_cycle = cycle;
+            responses++;
+            if (ring_out_data[30] !== request_header[30] || ring_out_data[13:0] !== {2'b00, request_header[11:0]})
+              fail($sformatf("response header %08h does not match request %08h", ring_out_data, request_header));
+            if (ring_out_data[15:14] == 2'b11)
+              fail($sformatf("response header %08h has a reserved status", ring_out_data));
+            // words arriving meanwhile are held back behind the response
+            backlog = backlog + 2;
+          end else if (waiting && resend_returned && ring_out_data === request_header) begin
+            // the node was still busy and forwarded the request, so it is sent again
+            request_returned = 1;
+          end else begin
+            fail($sformatf("unexpected ring word %08h (expected %s)", ring_out_data,
+                           forward_queue.size() > 0 ? $sformatf("forwarded %08h", forward_queue[0].word) :
+                           waiting ? "a response" : "nothing"));
+          end
+        end else if (forward_queue.size() == 0 || forward_queue[0].arrival >= cycle) begin
+          backlog = 0;
+        end
+
+        // overdue forwarded words are lost
+        if (forward_queue.size() > 0 && cycle - forward_queue[0].arrival > 8 + backlog) begin
+          fail($sformatf("forwarded word %08h lost", forward_queue[0].word));
+          void'(forward_queue.pop_front());
+        end
+
+        // next word in; it is taken by the node at the next edge
+        if (send_queue.size() > 0) begin
+          slot_t slot;
+          bit valid;
+          slot = send_queue.pop_front();
+          valid = send_valid.pop_front();
+          ring_in_valid <= valid;
+          ring_in_data <= valid ? slot.word : 32'h0;
+          if (valid && slot.forwarded) forward_queue.push_back('{slot.word, cycle + 1});
+        end else begin
+          ring_in_valid <= 0;
+          ring_in_data <= 0;
+        end
       end
     end
   end

@@ -219,6 +219,8 @@ module tb_vpu_cluster;
   int reset_release_checks = 0;
   bit trace_reset = $test$plusargs("trace_reset");
   int trace_edges = 0;
+  // extra edges, metastable first stage
+  int reset_slack = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -235,14 +237,14 @@ module tb_vpu_cluster;
                reset_low_edges, reset_high_edges, issue_valid, issue_ready, axi_awvalid, axi_awready, axi_wvalid,
                axi_wready, axi_arvalid, axi_arready, axi_bvalid, axi_bready, axi_rvalid, axi_rready, result_valid,
                result_ready);
-    if (reset_low_edges >= 4 && reset_high_edges <= 4) begin
+    if (reset_low_edges >= 4 + reset_slack && reset_high_edges <= 4) begin
       reset_ready_checks++;
       if (issue_ready != 0 || axi_awready || axi_wready || axi_arready)
         fail($sformatf("ready is 1 at edge %0d that samples rst_n low, %0d that samples it high: issue_ready %b awready %b wready %b arready %b",
                        reset_low_edges, reset_high_edges, issue_ready, axi_awready, axi_wready, axi_arready));
     end
-    if (reset_high_edges == 5) begin
-      if (reset_low_edges >= 4) begin
+    if (reset_high_edges == 5 + reset_slack) begin
+      if (reset_low_edges >= 4 + reset_slack) begin
         reset_release_checks++;
         if (!axi_awready || !axi_wready || !axi_arready)
           fail($sformatf("AXI port not ready at edge %0d that samples rst_n high: awready %b wready %b arready %b",
@@ -460,7 +462,18 @@ module tb_vpu_cluster;
     rst_n = 1;
     repeat (3) @(posedge ring_clk);
     wait_cycles(8);
+    arm_agents();
   endtask
+
+  // agents judge from here on
+  function automatic void arm_agents();
+    core0.armed = 1;
+    core1.armed = 1;
+    core2.armed = 1;
+    core3.armed = 1;
+    axi.armed = 1;
+    ring.armed = 1;
+  endfunction
 
   // numeric vectors: the reference model is held to the expectations computed from the rules
   logic [159:0] numeric [0:299];
@@ -1433,6 +1446,96 @@ module tb_vpu_cluster;
       fail("no bank conflict was counted during the partial-write trials");
   endtask
 
+  // store fence
+  function automatic int bank_address(int bank, int row);
+    return 128 * row + 8 * (bank ^ (row % 16));
+  endfunction
+
+  int fence_engine = -1;
+  int fence_words [$];
+  int fence_reads = 0;
+
+  // stored words read after the result
+  always @(posedge clk) begin
+    if (fence_engine >= 0 && result_valid[fence_engine] && result_ready[fence_engine]) begin
+      for (int i = fence_words.size() - 1; i >= 0; i--) begin
+        axi_burst burst;
+        burst = new(0, 4'(i), 32'(fence_words[i]), 1, 3, 2'b01);
+        axi.queue_read(burst);
+        fence_reads++;
+      end
+      fence_engine = -1;
+    end
+  end
+
+  task automatic store_fence_round(int round);
+    int bank;
+    int row;
+    int base;
+    int stride;
+    bit strided;
+    logic [31:0] results [4];
+    bank = rng.range(0, 15);
+    row = 16 * rng.range(0, 3) + rng.range(0, 15);
+    strided = round % 2 == 1;
+    stride = strided ? 2048 : 4;
+    base = bank_address(bank, row);
+    if (!strided) base = base & ~31;
+    results = '{csr_read(CSR_VL), enc_vmv_x_s(1, 5), enc_vsetivli(1, 8, 32), 32'hffff_ffff};
+    for (int e = 0; e < ENGINES; e++) wait_quiet(e);
+    while (!axi.quiet()) @(posedge clk);
+
+    // same banks, other rows
+    for (int e = 1; e < ENGINES; e++) begin
+      int other;
+      other = row ^ (4 * e);
+      issue(e, enc_vsetivli(0, 8, 32));
+      for (int i = 0; i < 6; i++)
+        issue(e, enc_load(4 + i % 4, 32, strided), 32'(128 * other + 8 * ((base / 8) % 16 ^ row % 16 ^ other % 16)),
+              32'(stride));
+    end
+    if (round % 4 == 2) begin
+      axi_burst burst;
+      burst = new(0, 4'd7, 32'((base ^ 32'h4000) & ~15), 32, 4, 2'b00);
+      axi.queue_read(burst);
+    end
+    if (round % 4 == 3) begin
+      axi_burst burst;
+      burst = new(1, 4'd6, 32'((base ^ 32'h6000) & ~15), 24, 4, 2'b00);
+      for (int n = 0; n < 24; n++) begin
+        burst.data[n] = {rng.word(), rng.word(), rng.word(), rng.word()};
+        burst.strb[n] = 16'hffff;
+      end
+      axi.queue_write(burst);
+    end
+    wait_cycles(4);
+
+    // store, then a result
+    fence_words.delete();
+    for (int i = 0; i < 8; i++) begin
+      int word;
+      word = (base + stride * i) & 32'h7ff8;
+      if (fence_words.size() == 0 || fence_words[$] != word) fence_words.push_back(word);
+    end
+    issue(0, enc_vsetivli(0, 8, 32));
+    issue(0, enc_vmv_v_x(5), rng.word());
+    wait_quiet(0);
+    fence_engine = 0;
+    issue(0, enc_store(5, 32, strided), 32'(base), 32'(stride));
+    issue(0, results[round % 4]);
+    wait_all_quiet();
+    while (!axi.quiet()) @(posedge clk);
+    if (fence_engine >= 0) fail($sformatf("store fence round %0d: no result seen", round));
+    fence_engine = -1;
+  endtask
+
+  task automatic run_store_fence();
+    l1_fill(0, 32768);
+    for (int round = 0; round < 16; round++) store_fence_round(round);
+    $display("store fence: %0d words read over AXI right after the result", fence_reads);
+    l1_check(0, 32768);
+  endtask
+
   // core reset with the control cores and the NoC side reset alongside
   task automatic core_reset_pulse(int width, int skew_ps);
     #(skew_ps * 1ps);
@@ -1778,6 +1881,7 @@ module tb_vpu_cluster;
     ring_expect(REG_ERROR, 32'h00, 32'h1f);
 
     // STATUS while an engine and the AXI port are held busy
+    l1_fill(32'h100, 1024);
     set_pressure(1, 0, 0);
     for (int i = 0; i < 24; i++) issue(1, enc_vsetivli(1, i, 32));
     axi.r_ready_pct = 0;
@@ -1799,6 +1903,7 @@ module tb_vpu_cluster;
 
     // counters: clear, run, stop
     l1_fill(0, 4096);
+    for (int e = 0; e < ENGINES; e++) l1_fill(dump_base(e), 1024);
     ring_write(REG_COUNTER_CONTROL, 32'h3);
     ring_expect(REG_COUNTER_CONTROL, 32'h1, 32'h3);
     issue(0, enc_vsetivli(0, 8, 32));
@@ -1890,6 +1995,64 @@ module tb_vpu_cluster;
       end
     join
 
+    // response inside an unbroken stream
+    for (int delay = 0; delay < 14; delay++) begin
+      while (!ring.quiet()) @(posedge ring_clk);
+      ring.forward_cycles.delete();
+      fork
+        begin
+          ring.read(REG_SCRATCH, data, status);
+          if (status !== RING_OK || data !== 32'h0123_4567)
+            fail($sformatf("ring read before a stream %0d cycles later: %0d %08h", delay, status, data));
+        end
+        begin
+          #1ps;
+          ring.send_gap(delay);
+          for (int i = 0; i < 20; i++) begin
+            logic [5:0] other;
+            other = CLUSTER ^ 6'(1 << (i % 6));
+            if (i % 2 == 0) ring.send_foreign(ring.header(0, i % 4 == 0, other, 8'hd0 + 8'(i), 0, 12'(8 * i)), rng.word());
+            else ring.send_foreign(ring.header(1, i % 3 == 0, i % 3 == 1 ? CLUSTER : other, 8'hd0 + 8'(i), 2'(i % 3),
+                                                12'(4 * i)), rng.word());
+          end
+        end
+      join
+      while (!ring.quiet()) @(posedge ring_clk);
+      if (ring.forward_cycles.size() != 40)
+        fail($sformatf("stream %0d cycles after a request: %0d of 40 words forwarded", delay, ring.forward_cycles.size()));
+      else if (ring.response_cycle > ring.forward_cycles[0] && ring.response_cycle < ring.forward_cycles[$])
+        fail($sformatf("stream %0d cycles after a request: response at cycle %0d splits the stream of cycles %0d to %0d",
+                       delay, ring.response_cycle, ring.forward_cycles[0], ring.forward_cycles[$]));
+      else if (ring.response_cycle > ring.forward_cycles[$] + 2)
+        fail($sformatf("stream %0d cycles after a request: response at cycle %0d, %0d cycles after the stream",
+                       delay, ring.response_cycle, ring.response_cycle - ring.forward_cycles[$]));
+    end
+
+    // second request while one is served
+    for (int phase = 0; phase < 7; phase++) begin
+      int earlier;
+      earlier = ring.responses;
+      fork
+        begin
+          if (phase % 2 == 0) ring.read(REG_ID, data, status);
+          else ring.write(REG_SCRATCH, 32'h0123_4567, status);
+          if (status !== RING_OK || (phase % 2 == 0 && data !== ID_VALUE))
+            fail($sformatf("ring access with a second request at phase %0d: %0d %08h", phase, status, data));
+        end
+        begin
+          #1ps;
+          ring.send_gap(phase);
+          ring.send_foreign(ring.header(0, phase % 2 == 0, CLUSTER, 8'hb8 + 8'(phase), 2'b00, REG_SCRATCH),
+                            32'hbad0_0000 + 32'(phase));
+        end
+      join
+      while (!ring.quiet()) @(posedge ring_clk);
+      repeat (20) @(posedge ring_clk);
+      if (ring.responses != earlier + 1)
+        fail($sformatf("second request at phase %0d: %0d responses to the first", phase, ring.responses - earlier));
+      ring_expect(REG_SCRATCH, 32'h0123_4567);
+    end
+
     // With clk slower than ring_clk the node can still be closing one access when the next
     // request arrives. It then forwards the request, and the master sends it again. At the
     // stated clock a returned request stays an error.
@@ -1932,6 +2095,8 @@ module tb_vpu_cluster;
     int best_vv;
     int worst_load;
     int warm_vv;
+    int unused_vv;
+    int evicted_vv;
     int lone_move;
     read_lanes();
     lone_move = 0;
@@ -1984,6 +2149,22 @@ module tb_vpu_cluster;
       if (latency > worst_load) worst_load = latency;
       issue(0, enc_vsetivli(0, lanes, 32));
     end
+    // vv scales never used, then evicted
+    wait_quiet(0);
+    issue(0, enc_load(12, 32, 0), 32'(2400));
+    issue(0, enc_load(13, 32, 0), 32'(2432));
+    issue(0, enc_vmv_x_s(1, 13));
+    measure(enc_vmxdotp(0, 0, 9, 1, 2, 12), 0, 0, 9, latency);
+    unused_vv = latency;
+    measure(enc_vmxdotp(0, 0, 9, 1, 2, 6), 0, 0, 9, latency);
+    evicted_vv = latency;
+    $display("FIGURE latency_vv_unused_cycles %0d", unused_vv);
+    $display("FIGURE latency_vv_evicted_cycles %0d", evicted_vv);
+    $display("latency: vv issue to accumulator write %0d (fresh), %0d (never used), %0d (evicted), limit 12",
+             worst_vv - ARITH_READ_PATH, unused_vv - ARITH_READ_PATH, evicted_vv - ARITH_READ_PATH);
+    if (unused_vv > LATENCY_VV_MAX || evicted_vv > LATENCY_VV_MAX)
+      fail($sformatf("vmxdotp.vv with scales not in the buffer to vmv.x.s result: %0d and %0d cycles, limit %0d",
+                     unused_vv, evicted_vv, LATENCY_VV_MAX));
     $display("FIGURE latency_vmv_cycles %0d", lone_move);
     $display("FIGURE latency_vf_cycles %0d", worst_vf);
     $display("FIGURE latency_vv_cycles %0d", worst_vv);
@@ -2214,7 +2395,11 @@ module tb_vpu_cluster;
       "directed": run_directed();
       "random": run_random();
       "axi": run_axi();
-      "partial": run_partial();
+      "partial": begin
+        run_partial();
+        run_store_fence();
+      end
+      "store_fence": run_store_fence();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "ring": run_ring();
@@ -2233,6 +2418,10 @@ module tb_vpu_cluster;
     if (!axi.quiet()) fail("AXI bursts outstanding at the end");
     if (!ring.quiet()) fail("ring traffic outstanding at the end");
     total = errors + agent_errors() + axi.errors + ring.errors;
+    if (observer != null) begin
+      total += observer.errors;
+      $display("bank writes: %0d fences and write responses checked, %0d errors", observer.checks, observer.errors);
+    end
     $display("%s: %0d cycles, %0d instructions, %0d results, %0d AXI bursts, %0d ring responses, %0d errors",
              test_name, cycle, core0.issued + core1.issued + core2.issued + core3.issued,
              core0.results + core1.results + core2.results + core3.results, axi.writes_done + axi.reads_done,

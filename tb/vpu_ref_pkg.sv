@@ -346,6 +346,7 @@ package vpu_ref_pkg;
     logic [31:0] vl;
     logic [31:0] vtype;
     logic [1:0] vmxfmt;
+    int store_bytes [$];
 
     function new();
       reset();
@@ -521,6 +522,7 @@ package vpu_ref_pkg;
           else byte_address[1:0] = 2'b00;
           if (store) begin
             value = read_element(reg_base, eew, i);
+            for (int b = 0; b < eew / 8; b++) store_bytes.push_back(int'(byte_address) + b);
             l1[byte_address] = value[7:0];
             l1[byte_address + 15'd1] = value[15:8];
             if (eew == 32) begin
@@ -631,6 +633,7 @@ package vpu_ref_pkg;
       bit legal;
       has_result = 0;
       result = 0;
+      store_bytes.delete();
       case (instr[6:0])
         OPCODE_OP_V: begin
           if (instr[14:12] == 3'b111) begin

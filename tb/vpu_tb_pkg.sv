@@ -290,6 +290,7 @@ package vpu_tb_pkg;
     int beats_seen;
     bit address_sent;
     longint done_cycle;
+    time first_beat_time;
 
     function new(bit is_write, logic [3:0] burst_id, logic [31:0] address, int beats, int size_log2,
                  logic [1:0] burst_type);
@@ -305,6 +306,7 @@ package vpu_tb_pkg;
       beats_seen = 0;
       address_sent = 0;
       done_cycle = 0;
+      first_beat_time = 0;
     endfunction
 
     function int beats();
@@ -364,6 +366,19 @@ package vpu_tb_pkg;
       return 2'b00;
     endfunction
 
+    // bytes of the performed beats
+    function void written_bytes(ref int bytes [$]);
+      logic [31:0] address;
+      bytes.delete();
+      for (int n = 0; n < beats(); n++) begin
+        if (beat_performed(n)) begin
+          address = beat_address(n) & ~32'hf;
+          for (int lane = 0; lane < 16; lane++)
+            if (strb[n][lane] && lanes(n)[lane]) bytes.push_back(int'(address) + lane);
+        end
+      end
+    endfunction
+
     // first and last byte touched, for overlap tests
     function void footprint(output int first, output int last);
       logic [31:0] address;
@@ -378,5 +393,21 @@ package vpu_tb_pkg;
       end
     endfunction
   endclass
+
+  // bank write order, for probes
+  class l1_observer;
+    int errors = 0;
+    int checks = 0;
+    virtual function void engine_store(int engine, int bytes [$]);
+    endfunction
+    virtual function void engine_result(int engine, time issued);
+    endfunction
+    virtual function void engine_abandon(int engine);
+    endfunction
+    virtual function void axi_response(int bytes [$], time since);
+    endfunction
+  endclass
+
+  l1_observer observer = null;
 
 endpackage

@@ -1,0 +1,194 @@
+package vpu_probe_pkg;
+
+  import vpu_tb_pkg::*;
+
+  // bank write times
+  class bank_observer extends l1_observer;
+    time written [0:32767];
+    int store_byte [4][$];
+    time store_time [4][$];
+    int messages = 0;
+
+    function new();
+      foreach (written[i]) written[i] = 0;
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (messages < 20) $error("probe: %s", message);
+      messages++;
+    endfunction
+
+    virtual function void engine_store(int engine, int bytes [$]);
+      foreach (bytes[i]) begin
+        store_byte[engine].push_back(bytes[i]);
+        store_time[engine].push_back($time);
+      end
+    endfunction
+
+    // earlier stores in the banks
+    virtual function void engine_result(int engine, time issued);
+      int late;
+      int first;
+      time since;
+      late = 0;
+      first = -1;
+      if (store_time[engine].size() > 0 && store_time[engine][0] < issued) checks++;
+      while (store_time[engine].size() > 0 && store_time[engine][0] < issued) begin
+        int address;
+        time at;
+        address = store_byte[engine].pop_front();
+        at = store_time[engine].pop_front();
+        if (written[address] <= at) begin
+          if (late == 0) begin
+            first = address;
+            since = at;
+          end
+          late++;
+        end
+      end
+      if (late > 0)
+        fail($sformatf("engine %0d: result of the instruction issued at %0t taken at %0t, but %0d bytes of earlier stores are not in the banks (first %04h, stored at %0t)",
+                       engine, issued, $time, late, first, since));
+    endfunction
+
+    virtual function void engine_abandon(int engine);
+      store_byte[engine].delete();
+      store_time[engine].delete();
+    endfunction
+
+    // burst written before B
+    virtual function void axi_response(int bytes [$], time since);
+      int late;
+      int first;
+      late = 0;
+      first = -1;
+      checks++;
+      foreach (bytes[i]) begin
+        if (written[bytes[i]] <= since) begin
+          if (late == 0) first = bytes[i];
+          late++;
+        end
+      end
+      if (late > 0)
+        fail($sformatf("AXI B taken at %0t, but %0d bytes of the burst (first beat %0t) are not in the banks (first %04h)",
+                       $time, late, since, first));
+    endfunction
+  endclass
+
+endpackage
+
+module vpu_probes;
+
+  import vpu_tb_pkg::*;
+  import vpu_probe_pkg::*;
+
+  bank_observer banks;
+  int resolved_old = 0;
+  int resolved_new = 0;
+  int reset_edges = 0;
+  int result_in_reset = 0;
+  logic last_rst_n = 0;
+
+  initial begin
+    banks = new();
+    observer = banks;
+    tb_vpu_cluster.reset_slack = 1;
+  end
+
+  function automatic void fail(string message);
+    banks.errors++;
+    $error("probe: %s", message);
+  endfunction
+
+  // bank macro writes
+  always @(posedge tb_vpu_cluster.clk) begin
+    for (int b = 0; b < 16; b++) begin
+      if (tb_vpu_cluster.dut.bank_access[b] && tb_vpu_cluster.dut.bank_write[b]) begin
+        logic [7:0] row;
+        row = tb_vpu_cluster.dut.bank_row[8 * b +: 8];
+        for (int i = 0; i < 8; i++) begin
+          if (!tb_vpu_cluster.dut.bank_merge[b] || tb_vpu_cluster.dut.bank_wstrb[8 * b + i])
+            banks.written[128 * int'(row) + 8 * (b ^ int'(row[3:0])) + i] = $time;
+        end
+      end
+    end
+  end
+
+  // metastable first stage
+  always @(posedge tb_vpu_cluster.clk) begin
+    if (tb_vpu_cluster.rst_n !== last_rst_n) begin
+      last_rst_n = tb_vpu_cluster.rst_n;
+      if ($urandom_range(0, 1) == 1) begin
+        resolved_old++;
+        #1ps;
+        tb_vpu_cluster.dut.u_core_reset_sync.stage1 = ~last_rst_n;
+      end else begin
+        resolved_new++;
+      end
+    end
+  end
+
+  // no transfer into reset
+  logic [3:0] engine_reset_n;
+  assign engine_reset_n = {tb_vpu_cluster.dut.u_engine3.reset_n, tb_vpu_cluster.dut.u_engine2.reset_n,
+                         tb_vpu_cluster.dut.u_engine1.reset_n, tb_vpu_cluster.dut.u_engine0.reset_n};
+
+  always @(posedge tb_vpu_cluster.clk) begin
+    if (tb_vpu_cluster.dut.core_logic_reset_n !== 1'b1) begin
+      reset_edges++;
+      for (int e = 0; e < 4; e++) begin
+        if (tb_vpu_cluster.issue_valid[e] && tb_vpu_cluster.issue_ready[e])
+          fail($sformatf("issue transfer of engine %0d accepted at the pins while the top's logic is in reset", e));
+        if (tb_vpu_cluster.dut.engine_result_valid[e] && tb_vpu_cluster.dut.engine_result_ready[e])
+          result_in_reset++;
+      end
+      if (tb_vpu_cluster.axi_awvalid && tb_vpu_cluster.axi_awready)
+        fail("AXI AW accepted while the top's logic is in reset");
+      if (tb_vpu_cluster.axi_wvalid && tb_vpu_cluster.axi_wready)
+        fail("AXI W accepted while the top's logic is in reset");
+      if (tb_vpu_cluster.axi_arvalid && tb_vpu_cluster.axi_arready)
+        fail("AXI AR accepted while the top's logic is in reset");
+    end
+    for (int e = 0; e < 4; e++) begin
+      if (engine_reset_n[e] !== 1'b1 && tb_vpu_cluster.dut.engine_issue_valid[e] && tb_vpu_cluster.dut.engine_issue_ready[e])
+        fail($sformatf("engine %0d took an instruction while its reset stage is low", e));
+    end
+  end
+
+  // issue to accumulator write, latency test
+  // counted in clock edges, since a simulator may round the clock's half periods
+  int edges = 0;
+  int dotp_issue = 0;
+  logic [31:0] dotp_instr;
+  int dotp_worst = 0;
+
+  always @(posedge tb_vpu_cluster.clk) begin
+    edges++;
+    if (dotp_issue != 0 && tb_vpu_cluster.dut.u_engine0.u_regfile.arith_write_enable != 0) begin
+      int cycles;
+      cycles = edges - dotp_issue;
+      if (cycles > dotp_worst) dotp_worst = cycles;
+      $display("probe: vmxdotp %08h issued at edge %0d, first accumulator write %0d cycles later", dotp_instr, dotp_issue,
+                 cycles);
+      if (cycles > 12) fail($sformatf("vmxdotp %08h: first accumulator write %0d cycles after issue", dotp_instr, cycles));
+      dotp_issue = 0;
+    end
+    if (tb_vpu_cluster.issue_valid[0] && tb_vpu_cluster.issue_ready[0] &&
+        tb_vpu_cluster.issue_instr[6:0] == vpu_ref_pkg::OPCODE_CUSTOM_1 &&
+        tb_vpu_cluster.dut.u_engine0.status_idle && dotp_issue == 0 && tb_vpu_cluster.test_name == "latency") begin
+      dotp_issue = edges;
+      dotp_instr = tb_vpu_cluster.issue_instr[31:0];
+    end
+  end
+
+  final begin
+    $display("probes: first stage resolved to the old level %0d and the new %0d times; %0d edges in reset, %0d engine results taken by a slice in reset",
+             resolved_old, resolved_new, reset_edges, result_in_reset);
+    if (tb_vpu_cluster.test_name == "latency")
+      $display("probes: worst issue to accumulator write from an idle engine 0: %0d cycles", dotp_worst);
+  end
+
+endmodule
+
+bind tb_vpu_cluster vpu_probes probes ();
