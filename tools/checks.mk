@@ -5,7 +5,8 @@ CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
 # simulator: four states, the run folder holds its cache
 simulate = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(1)/cache
 
-.PHONY: check-fourstate check-fourstate-selftest check-scan-engine check-scan-cluster check-scan-selftest
+.PHONY: check-fourstate check-fourstate-selftest check-scan-engine check-scan-cluster check-scan-selftest \
+	check-probes check-probes-selftest
 
 # four-state reset check: the cluster RTL from unknown state and from random state, and the
 # stitched engine netlist
@@ -124,3 +125,48 @@ check-scan-selftest:
 		echo "odd_chains: the check rejected a good input"; grep -E 'error|FAIL|: [a-z ]+$$' $$run/check.log | grep -v ': ok$$' | head -5; failed=1; \
 	fi; \
 	if [ $$failed -eq 0 ]; then echo "scan self-test: PASS"; else echo "scan self-test: FAIL"; exit 1; fi
+
+# probe bench: the cluster bench with the internal probes bound in (bank writes behind every
+# fence and write response, no transfer into a reset, a random first synchronizer stage,
+# the accumulator write latency), every test at three seeds
+PROBE_TESTS ?= directed random axi partial core_reset ring_reset ring latency idle workload store_fence
+PROBE_SEEDS ?= 1 2 3
+probe_bench = models/fakeregfile_64x64.v models/fakeram_256x64.v tb/vpu_ref_pkg.sv tb/vpu_tb_pkg.sv \
+	tb/vpu_core_agent.sv tb/axi_manager.sv tb/ring_master.sv tb/tb_vpu_cluster.sv tests/probes/vpu_probes.sv
+
+# $(call probe_run,RUN_DIR,RTL_DIR,TEST,SEED)
+probe_run = mkdir -p $(1) && $(call simulate,$(1)) $(2)/*.v \
+	$(probe_bench) --top tb_vpu_cluster --seed $(4) +test=$(3) +seed=$(4) +period_ns=1.111 > $(1)/$(3).$(4).log 2>&1; \
+	status=$$?; if [ $$status -eq 0 ] && tail -n 20 $(1)/$(3).$(4).log | grep -q '^BENCH PASS' && \
+		! grep -Eq '%Error|Assertion failed' $(1)/$(3).$(4).log; then echo "pass $(3) seed $(4)"; \
+	else echo "FAIL $(3) seed $(4): $$(grep -m1 -E '%Error|Assertion failed|BENCH FAIL' $(1)/$(3).$(4).log)"; false; fi
+
+check-probes:
+	@failed=0; \
+	for test in $(PROBE_TESTS); do for seed in $(PROBE_SEEDS); do \
+		( $(call probe_run,$(CHECKS_DIR)/probes,rtl,$$test,$$seed) ) || failed=1; \
+	done; done; \
+	grep -h '^probes:\|^bank writes' $(CHECKS_DIR)/probes/*.1.log | sort -u | head -8; \
+	if [ $$failed -eq 0 ]; then echo "probes: PASS"; else echo "probes: FAIL"; exit 1; fi
+
+# Each patched copy must fail its test with its own message: a scalar result that no longer
+# waits for the stores, and issue slices whose ready stays high into their logic's reset.
+probe_bugs := store_fence_removed:store_fence:stores.are.not.in.the.banks \
+	slice_block_removed:core_reset:accepted.at.the.pins.while
+probe_copy := $(CHECKS_DIR)/probes_selftest
+
+check-probes-selftest:
+	@failed=0; \
+	for entry in $(probe_bugs); do \
+		bug=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; expected=$${rest#*:}; copy=$(probe_copy)/$$bug; \
+		rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && \
+		patch -s -p1 -d $$copy < tests/probes/$$bug.patch || { echo "$$bug: the patch does not apply"; failed=1; continue; }; \
+		if ( $(call probe_run,$$copy,$$copy/rtl,$$test,1) ) > $$copy/check.log 2>&1; then \
+			echo "$$bug: the probes passed the RTL with tests/probes/$$bug.patch applied"; failed=1; \
+		elif grep -Eq "$$expected" $$copy/$$test.1.log; then \
+			echo "$$bug: caught: $$(grep -Eh "$$expected" $$copy/$$test.1.log | head -1)"; \
+		else \
+			tail -5 $$copy/check.log; echo "$$bug: the probes failed, but without '$$expected'"; failed=1; \
+		fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "probes self-test: PASS"; else echo "probes self-test: FAIL"; exit 1; fi
