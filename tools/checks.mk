@@ -18,7 +18,7 @@ fourstate_rtl_sources = $(wildcard rtl/*.v) $(wildcard models/*.v)
 fourstate_rtl = mkdir -p $(1) && { $(call simulate,$(1)) $(2) tests/fourstate/tb_fourstate.sv --top tb_fourstate \
 	--seed $(FOURSTATE_SEED) +scenario=$(3) $(5) > $(1)/$(4).log 2>&1; status=$$?; \
 	grep -E '^unknown|unknown \(|active in|not up|did not|ring read|result [0-9]|four-state|rror' $(1)/$(4).log | head -40; \
-	test $$status -eq 0 && grep -q '^four-state $(3): PASS' $(1)/$(4).log; }
+	test $$status -eq 0 && grep -q "^four-state $(3): PASS" $(1)/$(4).log; }
 
 # A random start stands for the state that a scan shift leaves in every flop.
 random_start = --two-state=random:$(1) --two-state-module vpu_cluster
@@ -29,7 +29,7 @@ fourstate_netlist = mkdir -p $(1) && { test -s $(2) || { echo "four-state engine
 	{ $(call simulate,$(1)) -nospecify -f $(1)/cells/cells.f models/fakeregfile_64x64.v $(2) tests/fourstate/tb_engine_fourstate.sv \
 	--top tb_engine_fourstate --seed $(FOURSTATE_SEED) +scenario=$(3) > $(1)/$(3).log 2>&1; status=$$?; \
 	grep -E '^unknown|unknown \(|active in|not up|did not|four-state|scan_out|rror' $(1)/$(3).log | head -40; \
-	test $$status -eq 0 && grep -q '^four-state engine netlist $(3): PASS' $(1)/$(3).log; }
+	test $$status -eq 0 && grep -q "^four-state engine netlist $(3): PASS" $(1)/$(3).log; }
 
 check-fourstate:
 	@failed=0; \
@@ -89,7 +89,7 @@ check-scan-engine:
 
 # The engines are hard blocks in the top's netlist, so only the top's own chains are shifted here.
 check-scan-cluster: $(CHECKS_DIR)/scan_cluster/vpu_engine_stub.v
-	$(call scan_shift,vpu_cluster,build/cluster/4_place.v,build/cluster/scan_chains.txt,80-91,$(CHECKS_DIR)/scan_cluster,models/fakeram_256x64.v $(CHECKS_DIR)/scan_cluster/vpu_engine_stub.v)
+	$(call scan_shift,vpu_cluster,build/cluster/4_place.v,build/cluster/scan_chains.txt,80-93,$(CHECKS_DIR)/scan_cluster,models/fakeram_256x64.v $(CHECKS_DIR)/scan_cluster/vpu_engine_stub.v)
 
 $(CHECKS_DIR)/scan_cluster/vpu_engine_stub.v: rtl/vpu_engine.v tests/scan/block_stub.py
 	mkdir -p $(@D)
