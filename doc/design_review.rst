@@ -3,8 +3,11 @@ Design review
 
 The architecture plan was reviewed before design work began, against the requirements and
 the plan alone, by working concrete cases through it. Each finding below was accepted and
-its fix is part of the specification (``plan.rst`` and ``interface.rst``). The last column
-names the test or run that covers it.
+its fix is part of the specification (``plan.rst`` and ``interface.rst``). Items R12 to R15
+come from a second reading of the plan once the RTL was written; each was run on the design
+as it stood, and only R12 changed it. The last column names the test or run that covers
+each item. The probe bench (``tests/probes``, ``make check-probes``) is the testbench with
+internal checks bound in.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +111,45 @@ names the test or run that covers it.
        at the first global route.
      - The first engine global route (overflow by layer) and the rule check of the routed
        database.
+   * - R12
+     - A store is followed at once by an instruction with a scalar result, which the control
+       core uses as a fence before an AXI read of the stored data. The store waits for banks
+       that other engines hold while the result returns, and the read sees old data.
+     - high
+     - An engine holds an instruction with a result at dispatch until every earlier store
+       is written to the banks, which the crossbar reports to each requester by
+       ``l1_write_done``. BRESP already followed the burst's bank writes.
+     - Testbench case ``store_fence`` (in run ``partial``): the stored words read over AXI
+       in the cycle after the result, with the other engines and AXI on the same banks. It
+       failed in 11 of 16 rounds before the fix. The probe bench checks every result and
+       every BRESP against the bank writes in every run.
+   * - R13
+     - The ring has no back-pressure: a reply meets forwarded traffic in every cycle, or a
+       second request for this cluster arrives while the first is served.
+     - medium
+     - Already specified: the ring master keeps one request outstanding on the ring, a reply
+       waits for a free slot, words arriving while it is sent are delayed and not dropped,
+       and a second request is forwarded unchanged. The forwarding rules now say exactly
+       when a request is being served.
+     - Testbench run ``ring``: an unbroken run of 20 foreign packets around a reply, and a
+       second request 0 to 6 cycles after the first, each answered or returned exactly once.
+   * - R14
+     - ``rst_n`` rises near a clock edge and the first synchronizer stage resolves late, so
+       a ready output rises while the logic behind it still sees reset.
+     - high
+     - Already built: the readies at the pins are cleared and released by the
+       synchronizer's second stage, the logic by a register after it, and the first stage
+       drives only the second. The plan now states this.
+     - Probe bench: the first stage takes a random resolution at every edge where
+       ``rst_n`` changes, and no issue or AXI transfer may be accepted while the logic
+       behind it is in reset, in every run.
+   * - R15
+     - From an idle engine, a ``vmxdotp.vv`` whose two scale registers are not in the scale
+       buffer needs four port-2 reads before ``vs1``, which would take the accumulator write
+       to 14 cycles.
+     - medium
+     - Already built: the scale fetch starts while the instruction is at the head of the
+       queue, ahead of dispatch (R10), so the first accumulator write stays at 12 cycles.
+     - Testbench run ``latency``: scale pairs freshly loaded, never used and pushed out of
+       the scale buffer, all 12 cycles from issue to the accumulator write (the limit); the
+       probe bench counts the same at the register file.

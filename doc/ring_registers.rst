@@ -30,11 +30,13 @@ A word that is not part of a request for this cluster leaves on ``ring_out`` unc
 ``cluster_id`` is taken off the ring, so its two slots leave empty, and the node later sends
 the response: the same header with kind 1, the status and the read data.
 
-A response waits until a cycle in which no forwarded word is leaving. While it is sent,
-words that arrive are held in a two-word buffer and follow it, so a forwarded packet is
-never split or lost. A second request for this cluster that arrives while one is still
-being served is forwarded unchanged, so the master sees it come back as a request and can
-send it again.
+A response waits until a cycle in which no forwarded word is leaving. While its two words
+are sent, a word that arrives is held in one register and leaves one cycle later than it
+would have, and so does every word behind it until a cycle without a word arrives, so a
+forwarded packet is never split, reordered or lost. A request for this cluster is served
+from its header until its response has left and the register block has closed the
+access. A second request for this cluster that arrives in that time is forwarded
+unchanged, so the master sees it come back as a request and can send it again.
 
 A word that arrives with its header half missing (a data word with no header before it, after
 a ring reset) is forwarded unchanged.
