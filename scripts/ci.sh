@@ -54,6 +54,12 @@ step engine-views 600 make views-engine THREADS="$THREADS"
 step cluster-synthesis 900 make synth-cluster THREADS="$THREADS"
 step cluster-early 900 signoff run signoff/vpu_cluster.toml --early build/cluster/synth.v -j "$THREADS" --out build/signoff/ci-cluster-early
 
+# probe bench and four-state reset, each with its deliberate bugs
+step probes-bad-cases 600 make check-probes-selftest
+step probes 900 make check-probes
+step fourstate-bad-cases 600 make check-fourstate-selftest
+step fourstate 900 make check-fourstate
+
 # floorplan and scan targets, and the check's own bad case
 step floorplan 300 env LEVEL=engine FLOORPLAN_DEF=build/engine/4_place.def openroad -exit -no_init -threads "$THREADS" scripts/check_floorplan.tcl
 step floorplan-bad-case 300 scripts/check_floorplan_selftest.sh
