@@ -83,9 +83,39 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     stop "can't read the annotation report: [string range $annotation 0 200]"
 }
-if {$unannotated > 0} {
-    set names [lrange [regexp -all -inline {\S+/\S+} $annotation] 0 2]
-    stop "$unannotated drivers are not annotated by the parasitics, for example $names"
+# A driver whose net has no load (an unused output, such as a full adder's CON) has no wire
+# in the SPEF and moves no slack, so only drivers with loads count.
+set unannotated_part [lindex [split [string map {"partially unannotated" \x01} $annotation] \x01] 0]
+set listed [regexp -all -inline {\S+/\S+} $unannotated_part]
+if {[llength $listed] != $unannotated} {
+    stop "the annotation report lists [llength $listed] pins for $unannotated unannotated drivers"
+}
+set loaded {}
+foreach name $listed {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        stop "unannotated driver $name is not a pin of the design"
+    }
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} {
+        continue
+    }
+    set loads 0
+    set pins [$net pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_load]} {
+            incr loads
+        }
+    }
+    $pins finish
+    if {$loads > 0} {
+        lappend loaded $name
+    }
+}
+puts "unannotated drivers: $unannotated, [expr {$unannotated - [llength $loaded]}] of them without a load"
+if {[llength $loaded] > 0} {
+    stop "[llength $loaded] drivers with loads are not annotated by the parasitics, for example [lrange $loaded 0 2]"
 }
 
 set setup [sta::worst_slack_cmd max]
