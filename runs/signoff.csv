@@ -1,0 +1,39 @@
+name,figure,value
+vpu_engine,bench_idle_end_ns,2489.2
+vpu_engine,bench_idle_start_ns,267.196
+vpu_engine,bench_latency_load_cycles,21
+vpu_engine,bench_latency_vf_cycles,20
+vpu_engine,bench_latency_vmv_cycles,10
+vpu_engine,bench_latency_vv_cycles,21
+vpu_engine,bench_latency_vv_evicted_cycles,21
+vpu_engine,bench_latency_vv_unused_cycles,21
+vpu_engine,bench_latency_vv_warm_cycles,20
+vpu_engine,bench_mxfp8_sustained_pct,94.68
+vpu_engine,bench_partial_l1_conflicts,40
+vpu_engine,bench_workload_cycles,17304
+vpu_engine,bench_workload_end_ns,23086
+vpu_engine,bench_workload_engine0_busy,17299
+vpu_engine,bench_workload_engine0_dotp,16384
+vpu_engine,bench_workload_engine1_busy,17300
+vpu_engine,bench_workload_engine1_dotp,16384
+vpu_engine,bench_workload_engine2_busy,17301
+vpu_engine,bench_workload_engine2_dotp,16384
+vpu_engine,bench_workload_engine3_busy,17302
+vpu_engine,bench_workload_engine3_dotp,16384
+vpu_engine,bench_workload_l1_conflicts,231
+vpu_engine,bench_workload_lanes,2
+vpu_engine,bench_workload_stall_not_ready_cycles,50926
+vpu_engine,bench_workload_stall_nothing_offered_cycles,234
+vpu_engine,bench_workload_start_ns,3861.28
+vpu_engine,cell_area_um2,4474.05
+vpu_engine,core_area_um2,10800.8
+vpu_engine,die_area_um2,11263.3
+vpu_engine,excepted_endpoints,40
+vpu_engine,exceptions,6
+vpu_engine,hold_slack_ns,0.002142
+vpu_engine,period_ns,1.111
+vpu_engine,power_mw,40.0989
+vpu_engine,setup_slack_ns,0.030568
+vpu_engine,synth_cells,29031
+vpu_engine,timed_endpoints,21156
+vpu_engine,wire_length_um,202637
