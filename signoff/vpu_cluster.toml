@@ -113,7 +113,7 @@ text = ["else if (counters_run)"]
 reason = "the counter clock gate opens only while the counters run, are cleared or are in reset, or with test_mode, so the final else of each counter update is reached in scan mode alone"
 
 # feed points where the chip's bumps would sit: each rail every 48 um on its M9 straps,
-# three points along the strap under a 16 um pad
+# three points along the strap under a 16 um pad, the VSS columns 15.2 um east of VDD's
 [power]
 sources.VDD = [
     ["M9", 19.08, 13.00], ["M9", 19.08, 20.00], ["M9", 19.08, 27.00], ["M9", 19.08, 61.00],
@@ -150,31 +150,31 @@ sources.VDD = [
     ["M9", 307.08, 260.00], ["M9", 307.08, 267.00],
 ]
 sources.VSS = [
-    ["M9", 31.08, 37.00], ["M9", 31.08, 44.00], ["M9", 31.08, 51.00], ["M9", 31.08, 85.00],
-    ["M9", 31.08, 92.00], ["M9", 31.08, 99.00], ["M9", 31.08, 133.00], ["M9", 31.08, 140.00],
-    ["M9", 31.08, 147.00], ["M9", 31.08, 181.00], ["M9", 31.08, 188.00], ["M9", 31.08, 195.00],
-    ["M9", 31.08, 229.00], ["M9", 31.08, 236.00], ["M9", 31.08, 243.00], ["M9", 79.08, 37.00],
-    ["M9", 79.08, 44.00], ["M9", 79.08, 51.00], ["M9", 79.08, 85.00], ["M9", 79.08, 92.00],
-    ["M9", 79.08, 99.00], ["M9", 79.08, 133.00], ["M9", 79.08, 140.00], ["M9", 79.08, 147.00],
-    ["M9", 79.08, 181.00], ["M9", 79.08, 188.00], ["M9", 79.08, 195.00], ["M9", 79.08, 229.00],
-    ["M9", 79.08, 236.00], ["M9", 79.08, 243.00], ["M9", 127.08, 37.00], ["M9", 127.08, 44.00],
-    ["M9", 127.08, 51.00], ["M9", 127.08, 85.00], ["M9", 127.08, 92.00], ["M9", 127.08, 99.00],
-    ["M9", 127.08, 133.00], ["M9", 127.08, 140.00], ["M9", 127.08, 147.00], ["M9", 127.08, 181.00],
-    ["M9", 127.08, 188.00], ["M9", 127.08, 195.00], ["M9", 127.08, 229.00], ["M9", 127.08, 236.00],
-    ["M9", 127.08, 243.00], ["M9", 175.08, 37.00], ["M9", 175.08, 44.00], ["M9", 175.08, 51.00],
-    ["M9", 175.08, 85.00], ["M9", 175.08, 92.00], ["M9", 175.08, 99.00], ["M9", 175.08, 133.00],
-    ["M9", 175.08, 140.00], ["M9", 175.08, 147.00], ["M9", 175.08, 181.00], ["M9", 175.08, 188.00],
-    ["M9", 175.08, 195.00], ["M9", 175.08, 229.00], ["M9", 175.08, 236.00], ["M9", 175.08, 243.00],
-    ["M9", 223.08, 37.00], ["M9", 223.08, 44.00], ["M9", 223.08, 51.00], ["M9", 223.08, 85.00],
-    ["M9", 223.08, 92.00], ["M9", 223.08, 99.00], ["M9", 223.08, 133.00], ["M9", 223.08, 140.00],
-    ["M9", 223.08, 147.00], ["M9", 223.08, 181.00], ["M9", 223.08, 188.00], ["M9", 223.08, 195.00],
-    ["M9", 223.08, 229.00], ["M9", 223.08, 236.00], ["M9", 223.08, 243.00], ["M9", 271.08, 37.00],
-    ["M9", 271.08, 44.00], ["M9", 271.08, 51.00], ["M9", 271.08, 85.00], ["M9", 271.08, 92.00],
-    ["M9", 271.08, 99.00], ["M9", 271.08, 133.00], ["M9", 271.08, 140.00], ["M9", 271.08, 147.00],
-    ["M9", 271.08, 181.00], ["M9", 271.08, 188.00], ["M9", 271.08, 195.00], ["M9", 271.08, 229.00],
-    ["M9", 271.08, 236.00], ["M9", 271.08, 243.00], ["M9", 319.08, 37.00], ["M9", 319.08, 44.00],
-    ["M9", 319.08, 51.00], ["M9", 319.08, 85.00], ["M9", 319.08, 92.00], ["M9", 319.08, 99.00],
-    ["M9", 319.08, 133.00], ["M9", 319.08, 140.00], ["M9", 319.08, 147.00], ["M9", 319.08, 181.00],
-    ["M9", 319.08, 188.00], ["M9", 319.08, 195.00], ["M9", 319.08, 229.00], ["M9", 319.08, 236.00],
-    ["M9", 319.08, 243.00],
+    ["M9", 34.28, 37.00], ["M9", 34.28, 44.00], ["M9", 34.28, 51.00], ["M9", 34.28, 85.00],
+    ["M9", 34.28, 92.00], ["M9", 34.28, 99.00], ["M9", 34.28, 133.00], ["M9", 34.28, 140.00],
+    ["M9", 34.28, 147.00], ["M9", 34.28, 181.00], ["M9", 34.28, 188.00], ["M9", 34.28, 195.00],
+    ["M9", 34.28, 229.00], ["M9", 34.28, 236.00], ["M9", 34.28, 243.00], ["M9", 82.28, 37.00],
+    ["M9", 82.28, 44.00], ["M9", 82.28, 51.00], ["M9", 82.28, 85.00], ["M9", 82.28, 92.00],
+    ["M9", 82.28, 99.00], ["M9", 82.28, 133.00], ["M9", 82.28, 140.00], ["M9", 82.28, 147.00],
+    ["M9", 82.28, 181.00], ["M9", 82.28, 188.00], ["M9", 82.28, 195.00], ["M9", 82.28, 229.00],
+    ["M9", 82.28, 236.00], ["M9", 82.28, 243.00], ["M9", 130.28, 37.00], ["M9", 130.28, 44.00],
+    ["M9", 130.28, 51.00], ["M9", 130.28, 85.00], ["M9", 130.28, 92.00], ["M9", 130.28, 99.00],
+    ["M9", 130.28, 133.00], ["M9", 130.28, 140.00], ["M9", 130.28, 147.00], ["M9", 130.28, 181.00],
+    ["M9", 130.28, 188.00], ["M9", 130.28, 195.00], ["M9", 130.28, 229.00], ["M9", 130.28, 236.00],
+    ["M9", 130.28, 243.00], ["M9", 178.28, 37.00], ["M9", 178.28, 44.00], ["M9", 178.28, 51.00],
+    ["M9", 178.28, 85.00], ["M9", 178.28, 92.00], ["M9", 178.28, 99.00], ["M9", 178.28, 133.00],
+    ["M9", 178.28, 140.00], ["M9", 178.28, 147.00], ["M9", 178.28, 181.00], ["M9", 178.28, 188.00],
+    ["M9", 178.28, 195.00], ["M9", 178.28, 229.00], ["M9", 178.28, 236.00], ["M9", 178.28, 243.00],
+    ["M9", 226.28, 37.00], ["M9", 226.28, 44.00], ["M9", 226.28, 51.00], ["M9", 226.28, 85.00],
+    ["M9", 226.28, 92.00], ["M9", 226.28, 99.00], ["M9", 226.28, 133.00], ["M9", 226.28, 140.00],
+    ["M9", 226.28, 147.00], ["M9", 226.28, 181.00], ["M9", 226.28, 188.00], ["M9", 226.28, 195.00],
+    ["M9", 226.28, 229.00], ["M9", 226.28, 236.00], ["M9", 226.28, 243.00], ["M9", 274.28, 37.00],
+    ["M9", 274.28, 44.00], ["M9", 274.28, 51.00], ["M9", 274.28, 85.00], ["M9", 274.28, 92.00],
+    ["M9", 274.28, 99.00], ["M9", 274.28, 133.00], ["M9", 274.28, 140.00], ["M9", 274.28, 147.00],
+    ["M9", 274.28, 181.00], ["M9", 274.28, 188.00], ["M9", 274.28, 195.00], ["M9", 274.28, 229.00],
+    ["M9", 274.28, 236.00], ["M9", 274.28, 243.00], ["M9", 322.28, 37.00], ["M9", 322.28, 44.00],
+    ["M9", 322.28, 51.00], ["M9", 322.28, 85.00], ["M9", 322.28, 92.00], ["M9", 322.28, 99.00],
+    ["M9", 322.28, 133.00], ["M9", 322.28, 140.00], ["M9", 322.28, 147.00], ["M9", 322.28, 181.00],
+    ["M9", 322.28, 188.00], ["M9", 322.28, 195.00], ["M9", 322.28, 229.00], ["M9", 322.28, 236.00],
+    ["M9", 322.28, 243.00],
 ]

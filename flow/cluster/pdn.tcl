@@ -27,14 +27,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The mesh pitch holds the drop from the M9 straps down to the M6 straps and the engines'
-# M6 pins under 1% of the supply, half of the top's 2% share: at about 3 A/mm2, a 24 um
-# pitch gives some 4.4 mV on the M7 groups, 1.3 mV on the 1.6 um M8 straps and 1 mV in
-# the M7 to M8 cuts.
-set mesh_pitch 24.0
-set mesh_width 1.6
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 6.0
+# M8 and M9 carry only supply. The chip feeds them from bumps every 48 um, so the whole
+# current of the engines (about 40 mW each) spreads from those points through the mesh.
+# With 1.6 um straps at a 24 um pitch sign-off read 8.8% of drop at the engines, 6.2% at
+# a 12 um pitch and 4.4% with 2 um straps (the layers' widest) at 6 um, which is used.
+# The first strap is VSS, so VDD lies on the bump columns at 19.08 um plus 48 um steps.
+set mesh_pitch 6.0
+set mesh_width 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 15.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 15.0
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The banks' M4 supply pins run across them: M5 straps take them up to M6 straps.
