@@ -21,7 +21,12 @@ engine-port-buffers-shift-hold   b2965fd+  engine   7_final     +20.0     0     
 engine-port-buffers-shift-hold   b2965fd+  engine   sign-off    +43.5     0        +8.2       0     0     4,464 cells
 engine rebuild after RTL fixes   69e425a   engine   7_final     +20.8     0        +10.0      0     0     see sign-off
 engine-signoff-after-rtl-fixes   69e425a   engine   sign-off    +27.4     0        +5.3       0     0     4,470 cells
+engine-signoff-store-fence       cadad08   engine   7_final     +21.3     0        +0.9       0     0     see sign-off
+engine-signoff-store-fence       4ddcd34   engine   sign-off    +30.6     0        +2.1       0     0     4,474 cells
+top after port buffers, shift    cadad08   cluster  7_final     +23.8     0        +10.8      0     0     see sign-off
+top after port buffers, shift    cadad08   cluster  sign-off*   +27.3     0        +9.5       0     n/a   4,794 cells
+cluster-ir-mesh                  0f30e64   cluster  7_final     +17.8     0        +10.5      0     0     see sign-off
 ================================ ========= ======== =========== ========= ======== ========== ===== ===========
 
 A source marked ``+`` ran on that commit with the back-end scripts that the next commits
-added. The records of the runs are in this folder, named by date.
+added. A sign-off marked ``*`` ran without the function, DRC and mutant checks. The records of the runs are in this folder, named by date.

@@ -39,8 +39,8 @@ step() {
 
 # specification and sources
 step lock 120 signoff lock
-step engine-design-bench 900 signoff run signoff/vpu_engine.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci-engine
-step cluster-design-bench-mutants 2700 signoff run signoff/vpu_cluster.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci-cluster
+step engine-design-bench 900 signoff run signoff/vpu_engine.toml --only lock,design,bench,coverage -j "$THREADS" --out build/signoff/ci-engine
+step cluster-design-bench-mutants 2700 signoff run signoff/vpu_cluster.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-cluster
 
 # engine through global placement, then equivalence of its last netlist
 step flow 1200 make ci-flow THREADS="$THREADS"
