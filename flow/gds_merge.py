@@ -27,7 +27,47 @@ top = layout.top_cell()
 # kit's cells. Empty references are always filled.
 gds_options = db.LoadLayoutOptions()
 gds_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+
+
+def same_shapes(first_layout, first, second_layout, second):
+    layers = set()
+    for layout_, cell in ((first_layout, first), (second_layout, second)):
+        for index in layout_.layer_indexes():
+            if not cell.bbox_per_layer(index).empty():
+                info = layout_.get_info(index)
+                layers.add((info.layer, info.datatype))
+    for number, datatype in layers:
+        regions = []
+        for layout_, cell in ((first_layout, first), (second_layout, second)):
+            index = layout_.find_layer(number, datatype)
+            regions.append(db.Region(cell.begin_shapes_rec(index)) if index is not None else db.Region())
+        if not (regions[0] ^ regions[1]).is_empty():
+            return False
+    return True
+
+
+# A block's GDS can hold a cell under a name that an earlier file gave with other shapes,
+# since the router names its vias by their size alone. Such a cell is renamed for the block,
+# so that the block keeps its own layout.
 for gds_file in gds_files.split():
+    part = db.Layout()
+    part.read(gds_file)
+    tops = part.top_cells()
+    prefix = tops[0].name if len(tops) == 1 else None
+    renamed = []
+    for cell in part.each_cell():
+        if prefix is None or cell.name == prefix or not layout.has_cell(cell.name):
+            continue
+        existing = layout.cell(cell.name)
+        if existing.is_ghost_cell() or existing.is_empty():
+            continue
+        if not same_shapes(layout, existing, part, cell):
+            renamed.append(cell.name)
+            cell.name = prefix + "_" + cell.name
+    if renamed:
+        print("gds merge: %s: renamed %s" % (gds_file, " ".join(sorted(renamed))))
+        gds_file = out_file + ".part.gds"
+        part.write(gds_file)
     layout.read(gds_file, gds_options)
 
 # black boxes and cells without a layout
