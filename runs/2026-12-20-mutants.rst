@@ -35,3 +35,11 @@ Survivors and what is known of them:
 - ``vpu_ring_regs.v`` counter bit 30: a 32-bit counter that no short run fills.
 - ``clock_gate.v`` enable stuck at 1 (twice) and ``vpu_l1_bank.v`` gate enable in reset:
   they change power only.
+
+After the store fence
+---------------------
+
+The top's draw on the frozen RTL (run folder ci-cluster-check, commit 0f30e64 with the
+probe bench and the store-fence case) is unchanged: 26 of 30 over all modules and 14 of 20
+in control logic, with the same ten survivors as above. The engine's own draw in its
+sign-off run (4ddcd34) reached 27 of 30 (90%) and 16 of 20 (80%).
