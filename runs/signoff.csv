@@ -1,4 +1,43 @@
 name,figure,value
+vpu_cluster,bench_idle_end_ns,2489.2
+vpu_cluster,bench_idle_start_ns,267.196
+vpu_cluster,bench_latency_load_cycles,21
+vpu_cluster,bench_latency_vf_cycles,20
+vpu_cluster,bench_latency_vmv_cycles,10
+vpu_cluster,bench_latency_vv_cycles,21
+vpu_cluster,bench_latency_vv_evicted_cycles,21
+vpu_cluster,bench_latency_vv_unused_cycles,21
+vpu_cluster,bench_latency_vv_warm_cycles,20
+vpu_cluster,bench_mxfp8_sustained_pct,94.68
+vpu_cluster,bench_partial_l1_conflicts,40
+vpu_cluster,bench_workload_cycles,17304
+vpu_cluster,bench_workload_end_ns,23086
+vpu_cluster,bench_workload_engine0_busy,17299
+vpu_cluster,bench_workload_engine0_dotp,16384
+vpu_cluster,bench_workload_engine1_busy,17300
+vpu_cluster,bench_workload_engine1_dotp,16384
+vpu_cluster,bench_workload_engine2_busy,17301
+vpu_cluster,bench_workload_engine2_dotp,16384
+vpu_cluster,bench_workload_engine3_busy,17302
+vpu_cluster,bench_workload_engine3_dotp,16384
+vpu_cluster,bench_workload_l1_conflicts,231
+vpu_cluster,bench_workload_lanes,2
+vpu_cluster,bench_workload_stall_not_ready_cycles,50926
+vpu_cluster,bench_workload_stall_nothing_offered_cycles,234
+vpu_cluster,bench_workload_start_ns,3861.28
+vpu_cluster,cell_area_um2,4793.92
+vpu_cluster,core_area_um2,95491.8
+vpu_cluster,die_area_um2,96846.3
+vpu_cluster,excepted_endpoints,908
+vpu_cluster,exceptions,18
+vpu_cluster,hold_slack_ns,0.009455
+vpu_cluster,max_delays_ns,1.111
+vpu_cluster,period_ns,1.111
+vpu_cluster,power_mw,217.757
+vpu_cluster,setup_slack_ns,0.027814
+vpu_cluster,synth_cells,23529
+vpu_cluster,timed_endpoints,23512
+vpu_cluster,wire_length_um,580187
 vpu_engine,bench_idle_end_ns,2489.2
 vpu_engine,bench_idle_start_ns,267.196
 vpu_engine,bench_latency_load_cycles,21

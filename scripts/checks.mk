@@ -133,3 +133,22 @@ check-targets-selftest:
 	grep -E 'FAIL$$' check.log | cut -c1-40 | sed 's/^/FAIL row: /'; \
 	if grep -q '^targets: 1 passed, 16 failed$$' check.log && grep -Eq '^static IR drop, cluster .*PASS$$' check.log; then \
 		echo "targets self-test: PASS"; else tail -3 check.log; echo "targets self-test: FAIL"; exit 1; fi
+
+# The top's deck takes only the top's own black boxes as their LEF pins, so the engine's
+# vias onto its register macros' M4 supply pins stand alone there and read as M4.W.3. Every
+# such marker must lie on one of those pins.
+nested_pins = python3 scripts/check_nested_pins.py --rule M4.W.3 --top-def build/cluster/final.def \
+	--block-def build/engine/final.def --block vpu_engine --block-size 89.712,125.55 \
+	--macro-lef $(OWNCHECK_PLATFORM)/lef/fakeregfile_64x64.lef --macro fakeregfile_64x64 --layer M4
+
+.PHONY: check-nested-pins check-nested-pins-selftest
+check-nested-pins:
+	@$(nested_pins) --violations build/signoff/vpu_cluster/drc/violations.txt
+
+# the same markers with one moved 1 um off its pin must fail
+check-nested-pins-selftest:
+	@mkdir -p $(OWNCHECK_DIR) && awk 'BEGIN { moved = 0 } $$1 == "M4.W.3" && !moved { $$3 += 1; $$5 += 1; moved = 1 } { print }' \
+		build/signoff/vpu_cluster/drc/violations.txt > $(OWNCHECK_DIR)/nested_pins_bad.txt && \
+	if $(nested_pins) --violations $(OWNCHECK_DIR)/nested_pins_bad.txt; then \
+		echo "nested pins self-test: FAIL: a marker off the pins passed"; exit 1; \
+	else echo "nested pins self-test: PASS"; fi
