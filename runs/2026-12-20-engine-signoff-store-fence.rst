@@ -35,3 +35,7 @@ gate simulation                fail from random start 22 of 22
 
 The worst hold end is a scan path at FF in the shift mode, 2.1 ps; the flow's own report
 of the same database read +0.9 ps there. The figures are in ``runs/signoff.csv``.
+
+The GDS merge change of d35dc24 wrote the engine's GDS file again with the same layout, so
+the engine was signed off once more on that file (commit a4414dd): ``SIGNOFF PASS
+vpu_engine: 28 passed``, with the same figures, which ``runs/signoff.csv`` already held.

@@ -92,9 +92,9 @@ Open (each in `signoff/pending` with its figure):
 - 520 deck markers (M4.W.3) at the top, each on a via of the engine's macro grid onto a
   register macro's M4 supply pin, which the top's deck takes without the pin under it
   (`tool:` row; `make check-nested-pins` stands in and finds all 520 on those pins);
-- the levels check: the engine's GDS file was written again (same layout) by the GDS merge
-  change after the engine's PASS run, so the engine needs a run on the file that the top
-  holds;
+- the levels check, failed in the top's run: the engine's GDS file was written again (same
+  layout) by the GDS merge change after the engine's PASS run; the engine has since passed
+  again on that file (run on a4414dd), which the top's next run must show;
 - one clock stub of 0.681 um (limit 0.5 um) on a trunk net between two adjacent tree
   buffers in the top's port strip.
 
