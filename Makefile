@@ -52,9 +52,10 @@ cluster_macro_lefs := $(PLATFORM_DIR)/lef/fakeram_256x64.lef build/engine/vpu_en
 cluster_macro_libs := $(LIB_DIR)/fakeram_256x64.lib build/engine/vpu_engine_slow.lib
 cluster_blackboxes := vpu_engine
 
-# fixed outlines as "WIDTH HEIGHT" in um; left empty, the floorplan derives the outline from the netlist
-engine_die_size ?=
-cluster_die_size ?=
+# fixed outlines as "WIDTH HEIGHT" in um, the RTL-freeze outlines of the limits' die_area_um2
+# goals; set empty on the command line, the floorplan derives the outline from the netlist
+engine_die_size ?= 89.712 125.550
+cluster_die_size ?= 347.568 278.640
 
 define level_rules
 $(1)_env = LEVEL=$(1) SDC=$(SDC_DIR)/$$($(1)_top).func.sdc MACRO_LEFS="$$($(1)_macro_lefs)" MACRO_LIBS="$$($(1)_macro_libs)" DIE_SIZE="$$($(1)_die_size)"

@@ -65,3 +65,8 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "bench_mxfp8_sustained_pct"
 min = 85.0
+
+# outline at RTL freeze: 1.25 times as wide as high, channels of at most 12 um (347.568 x 278.640 um)
+[[goal]]
+figure = "die_area_um2"
+max = 96846.4

@@ -28,3 +28,8 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_mxfp8_sustained_pct"
 min = 85.0
+
+# outline at RTL freeze: 52% utilization, aspect at most 1.5 (89.712 x 125.550 um)
+[[goal]]
+figure = "die_area_um2"
+max = 11263.4
