@@ -23,6 +23,45 @@ add_pdn_connect -grid regfile -layers {M4 M5}
 
 pdngen
 
+# The generated via onto a macro pin draws the pin's full 96 nm of M4, an even multiple of the
+# minimum width that is legal only merged with the pin. A parent that reads this layout without
+# the macro's pins sees it alone, so each is redrawn 72 nm tall on the M4 grid.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set pin_via [odb::dbVia_create $block VIA45_engine_regfile_pin]
+odb::dbBox_create $pin_via [$tech findLayer M4] -60 -48 60 24
+odb::dbBox_create $pin_via [$tech findLayer V4] -41 -12 -17 12
+odb::dbBox_create $pin_via [$tech findLayer V4] 17 -12 41 12
+odb::dbBox_create $pin_via [$tech findLayer M5] -60 -23 60 23
+set redrawn 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+                continue
+            }
+            set via [$box getBlockVia]
+            set m4_height 0
+            foreach via_box [$via getBoxes] {
+                if {[[$via_box getTechLayer] getName] eq "M4"} {
+                    set m4_height [expr {[$via_box yMax] - [$via_box yMin]}]
+                }
+            }
+            if {$m4_height != 96 || [llength [$via getBoxes]] != 4} {
+                continue
+            }
+            lassign [$box getViaXY] x y
+            odb::dbSBox_create $swire $pin_via $x $y [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            incr redrawn
+        }
+    }
+}
+puts "macro pin vias redrawn: $redrawn"
+if {$redrawn == 0} {
+    error "no macro pin via found to redraw"
+}
+
 # M6 supply straps, also the supply pins: groups of three minimum-width wires
 draw_supply_groups M6 5.12 {M5 VIA56 0.066}
 
