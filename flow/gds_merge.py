@@ -1,5 +1,7 @@
 # Run as: klayout -zz -r flow/gds_merge.py -rd def_file=D -rd out_file=G -rd tech_file=LYT
 #   -rd lef_files="TECH.lef CELLS.lef ..." -rd gds_files="CELLS.gds ..." -rd black_boxes=REGEX
+import filecmp
+import os
 import re
 import sys
 
@@ -94,5 +96,17 @@ if len(layout.top_cells()) != 1:
     sys.stderr.write("gds merge: more than one top cell\n")
     sys.exit(1)
 
-layout.write(out_file)
-print("gds merge: %s, top cell %s, %d cells below it" % (out_file, top.name, len(top.called_cells())))
+# Without time stamps the same layout gives the same bytes. An unchanged file is left alone,
+# so that the runs which judged it still name this file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+new_file = out_file + ".new"
+layout.write(new_file, save_options)
+if os.path.exists(out_file) and filecmp.cmp(new_file, out_file, shallow=False):
+    os.remove(new_file)
+    os.utime(out_file)
+    state = "unchanged"
+else:
+    os.replace(new_file, out_file)
+    state = "written"
+print("gds merge: %s %s, top cell %s, %d cells below it" % (out_file, state, top.name, len(top.called_cells())))
