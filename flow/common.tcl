@@ -244,3 +244,16 @@ proc draw_supply_groups {layer_name group_pitch connections {with_pins 1}} {
         }
     }
 }
+
+# A view written again with the same content keeps its file, so that the runs which judged
+# it still name it; only its date moves, for make.
+proc replace_if_changed {path} {
+    if {[file exists $path] && ![catch {exec cmp -s $path.new $path}]} {
+        file delete $path.new
+        file mtime $path [clock seconds]
+        puts "$path unchanged"
+    } else {
+        file rename -force $path.new $path
+        puts "$path written"
+    }
+}
