@@ -117,8 +117,9 @@ proc apply_yield_rules {} {
 # same supply's shapes (straps and block pins) on each layer of connections, a list of
 # layer, via and cut pitch in um. Two cuts closer than the cut pitch are never both drawn,
 # so the middle wire's vias are set aside along it. The wires are the level's supply pins
-# unless a grid above them carries the pins.
-proc draw_supply_groups {layer_name group_pitch connections {with_pins 1}} {
+# unless a grid above them carries the pins. A target at least two_cut_width um wide gets two
+# cuts a quarter of its width either side of its middle, for the kit's minimum-cut rule.
+proc draw_supply_groups {layer_name group_pitch connections {with_pins 1} {two_cut_width 0}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set dbu [$block getDbUnitsPerMicron]
@@ -221,23 +222,30 @@ proc draw_supply_groups {layer_name group_pitch connections {with_pins 1}} {
                     if {$centre - $cut < $across_min || $centre + $cut > $across_max} {
                         continue
                     }
-                    set shift [expr {min(50, ($along_max - $along_min) / 2 - $cut / 2)}]
-                    set along [expr {($along_min + $along_max) / 2 + ($track == 2 ? $shift : -$shift)}]
-                    set clear 1
-                    foreach placed [expr {[dict exists $cuts $via] ? [dict get $cuts $via] : {}}] {
-                        if {abs([lindex $placed 0] - $centre) < $clearance && abs([lindex $placed 1] - $along) < $clearance} {
-                            set clear 0
-                            break
+                    set span [expr {$along_max - $along_min}]
+                    set shift [expr {min(50, $span / 2 - $cut / 2)}]
+                    set middle [expr {($along_min + $along_max) / 2 + ($track == 2 ? $shift : -$shift)}]
+                    set positions [list $middle]
+                    if {$two_cut_width > 0 && $span >= round($two_cut_width * $dbu)} {
+                        set positions [list [expr {$middle - $span / 4}] [expr {$middle + $span / 4}]]
+                    }
+                    foreach along $positions {
+                        set clear 1
+                        foreach placed [expr {[dict exists $cuts $via] ? [dict get $cuts $via] : {}}] {
+                            if {abs([lindex $placed 0] - $centre) < $clearance && abs([lindex $placed 1] - $along) < $clearance} {
+                                set clear 0
+                                break
+                            }
                         }
-                    }
-                    if {!$clear} {
-                        continue
-                    }
-                    dict lappend cuts $via [list $centre $along]
-                    if {$horizontal} {
-                        odb::dbSBox_create $wire $via $along $centre STRIPE
-                    } else {
-                        odb::dbSBox_create $wire $via $centre $along STRIPE
+                        if {!$clear} {
+                            continue
+                        }
+                        dict lappend cuts $via [list $centre $along]
+                        if {$horizontal} {
+                            odb::dbSBox_create $wire $via $along $centre STRIPE
+                        } else {
+                            odb::dbSBox_create $wire $via $centre $along STRIPE
+                        }
                     }
                 }
             }

@@ -123,7 +123,9 @@ foreach net_name {VDD VSS} {
 
 # M7 supply groups join the top's M6 straps and the engines' M6 supply pins below and the
 # mesh above. The M9 straps are the top's supply pins.
-draw_supply_groups M7 5.12 {M6 VIA67 0.078 M8 VIA78 0.078} 0
+# Wires of M8 from 1.805 um wide need two cuts from below, so each group wire gets two cuts
+# into each 2 um mesh strap.
+draw_supply_groups M7 5.12 {M6 VIA67 0.078 M8 VIA78 0.078} 0 1.805
 
 check_power_grid -net VDD
 check_power_grid -net VSS
