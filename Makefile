@@ -194,3 +194,4 @@ doc/images/vpu_%.png: build/%/final.gds scripts/picture.py
 
 .PHONY: pictures
 pictures: doc/images/vpu_engine.png doc/images/vpu_cluster.png
+include scripts/docs.mk

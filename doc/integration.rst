@@ -1,80 +1,368 @@
 Integration notes
 =================
 
-``vpu_cluster`` is delivered as one hard block for the chip's vector array, placed 64 times.
-It contains four copies of the hardened engine partition ``vpu_engine``. This document
-lists what chip integration needs beyond the port tables in ``interface.rst``.
+``vpu_cluster`` is delivered as one hard block of the chip's vector array and is placed 64
+times. Its die is 347.568 x 278.640 um, and it contains four placements of the hardened
+engine partition ``vpu_engine`` (89.712 x 125.550 um), 16 L1 banks (``fakeram_256x64``), the
+crossbar, the AXI4 port and the ring node. Signals are routed on M1 to M7 and the supply mesh
+is on M8 and M9. The ports and their transfer rules are specified in the interface document
+(Interface, Cluster ports), and the ring registers in Ring registers.
+
+Positions in this document are in um from the lower-left corner of the die, in the block's
+own orientation (R0). The pins and supply shapes are those of the top's layout built from
+commit 5105687 (``build/cluster/final.def`` and the abstract ``vpu_cluster.lef`` written
+from it), and the engine's those of its layout from the same build. The signal pins are
+placed by the floorplan script and keep their positions through the later stages.
 
 Hand-off views
 --------------
 
-=================== ========================================================================
-View                Contents
-=================== ========================================================================
-GDS                 the cluster with the four engine copies, macros as black boxes
-LEF                 abstract of the cluster, pins on their edges, M1 to M7 blocked over the
-                    core, supply pins on M8 and M9
-Liberty             timing views of the cluster at the slow, typical and fast corners,
-                    written from the routed layout without driving cells at the ports
-Verilog             the final netlist of each level
-SPEF                parasitics of each level, extracted from the routed layout
-SDC                 ``constraints/vpu_cluster.func.sdc`` and ``vpu_cluster.shift.sdc``
-=================== ========================================================================
+=========== ====================================================================================
+View        Contents
+=========== ====================================================================================
+GDS         the cluster with the four engines merged in, the L1 banks and the engines' register
+            macros as empty cells (black boxes)
+LEF         abstract of the cluster: signal pins on M4 (west) and M5 (north, south), supply pins
+            on M9, and an obstruction over the whole die on every layer from M1 to M9
+Liberty     timing views at the slow, typical and fast corners, each written in a session of its
+            own from the routed layout, without driving cells at the inputs
+Verilog     the final netlist of each level, without taps and fillers
+SPEF        parasitics of each level, extracted from the routed layout
+SDC         ``vpu_cluster.sdc`` beside the views, written by make from the functional constraints
+            without their driving cells and scan cuts, and ``constraints/vpu_cluster.shift.sdc``
+=========== ====================================================================================
 
-The Makefile builds each view from a clean checkout. The engine's own views (LEF, Liberty
-at each corner, netlist and SPEF) are built first and used by the cluster.
+The Makefile builds every view from a clean checkout. The engine's views (LEF, Liberty at
+each corner, netlist and SPEF) are built first, and the top is laid out against them.
+
+Note that the abstract closes M1 to M9 over the whole die. A chip router that reads only the
+LEF will therefore use neither the reserved M7 tracks nor the gaps in the M8 and M9 mesh.
+Feedthroughs on the reserved tracks must be placed from the positions given under Reserved
+tracks, against the GDS or DEF of the block.
+
+Pin map
+-------
+
+Every signal pin is placed on one of the west, north and south edges. The east edge has no
+pin. West pins are on M4, north and south pins on M5, at least two tracks apart. Within a
+group the bits are interleaved, so each span below is that of the group as a whole.
+
+West edge (566 pins)
+~~~~~~~~~~~~~~~~~~~~
+
+======================================== ====== ===================== ===========================
+Ports                                    Pins   Span in y (um)        Notes
+======================================== ====== ===================== ===========================
+``clk``                                  1      135.324               clock spine entry
+``rst_n``                                1      143.292
+issue and result ports of engine 0       141    171.708 to 189.180    opposite ``u_engine0``
+issue and result ports of engine 2       141    156.924 to 170.364    between engine 0 and the
+                                                                      clock
+issue and result ports of engine 3       141    108.348 to 121.788    between the clock and
+                                                                      engine 1
+issue and result ports of engine 1       141    89.532 to 107.196     opposite ``u_engine1``
+======================================== ====== ===================== ===========================
+
+Engine ``e`` owns bit slice ``e`` of every issue and result bus (``issue_instr[32*e+31:32*e]``,
+``issue_tag[4*e+3:4*e]``, ``issue_valid[e]`` and so on), 141 pins in all.
+
+North edge (394 pins)
+~~~~~~~~~~~~~~~~~~~~~
+
+================================================== ====== =====================
+Ports                                              Pins   Span in x (um)
+================================================== ====== =====================
+write address: ``axi_aw*``                         51     219.420 to 225.852
+write response: ``axi_b*``                         8      222.012 to 225.468
+write data: ``axi_w*`` but ``axi_wlast``           146    227.868 to 262.716
+``axi_wlast`` (not read, see Interface)            1      345.468
+read address: ``axi_ar*``                          51     229.212 to 241.020
+read data: ``axi_r*``                              137    241.596 to 282.012
+================================================== ====== =====================
+
+South edge (264 pins)
+~~~~~~~~~~~~~~~~~~~~~
+
+================================================== ====== =====================
+Ports                                              Pins   Span in x (um)
+================================================== ====== =====================
+``scan_en``                                        1      67.740
+``scan_in[79:0]`` (engine chains)                  80     16.668 to 207.036
+``scan_out[79:0]``                                 80     44.604 to 150.012
+``scan_in[93:80]`` (top chains)                    14     0.732 to 346.812
+``scan_out[93:80]``                                14     168.924 to 179.580
+``ring_rst_n``                                     1      209.148
+``ring_in_valid``, ``ring_in_data``                33     211.932 to 230.076
+``ring_out_valid``, ``ring_out_data``              33     211.644 to 231.708
+``cluster_id``                                     6      213.948 to 215.484
+``ring_clk``                                       1      220.572
+``test_mode``                                      1      240.156
+================================================== ====== =====================
+
+Engine partition
+~~~~~~~~~~~~~~~~
+
+The engine is placed at (16.224, 145.296) as ``u_engine0`` and (117.792, 145.296) as
+``u_engine2``, both R0, and at (16.224, 7.866) as ``u_engine1`` and (117.792, 7.866) as
+``u_engine3``, both mirrored about the x axis (MX), so every engine's south pins face the
+mid-height channel. In the engine's own coordinates its pins are:
+
+======================================== ====== ======= =====================================
+Ports                                    Edge   Layer   Span (um)
+======================================== ====== ======= =====================================
+``issue_*``, ``result_*`` (141)          west   M4      y 26.172 to 43.932
+``l1_*`` (153)                           east   M4      y 26.940 to 43.932
+``clk``                                  south  M5      x 4.380
+``rst_n``                                south  M5      x 6.876
+``status_*`` (3)                         south  M5      x 19.836 to 24.060
+``test_mode``                            south  M5      x 25.596
+``scan_en``, ``scan_in[19:0]``           south  M5      x 0.732 to 88.668
+``scan_out[19:0]``                       south  M5      x 28.956 to 32.220
+``VDD``, ``VSS``                         core   M6      24 groups of three wires each, see Supply
+======================================== ====== ======= =====================================
 
 Clocks and resets
 -----------------
 
-``clk`` enters at mid-height on the west edge and ``ring_clk`` on the south edge. The two
-clocks are asynchronous and every crossing between them is synchronized inside the block.
-``rst_n`` and ``ring_rst_n`` may be asserted and released at any time, asynchronously to
-their clocks, and must be held for at least 8 cycles of their running clock. The control
-core and the NoC interface that drive the issue and AXI ports must be reset together with
-``rst_n``, because transfers in flight are abandoned on both sides. A ring reset alone leaves
-the core domain running.
+============ ====================== =============================== ================================
+Clock        Pin                    Period                          Uncertainty (setup, hold)
+============ ====================== =============================== ================================
+``clk``      west, y 135.324, M4    1.111 ns (func), 10 ns (shift)  3% of the period (33.4 ps) in
+                                                                    func, 300 ps in shift, and 8 ps
+``ring_clk`` south, x 220.572, M5   10 ns in both modes             300 ps and 8 ps
+============ ====================== =============================== ================================
 
-After ``rst_n`` rises, the AXI and ring ports are ready within a few cycles, and the issue
-ports once each engine has cleared its register file (about 70 cycles).
+The two clocks are asynchronous. Every crossing between them is synchronized inside the
+block, and the paths of a crossing are bounded to 1.111 ns in both modes. ``rst_n`` and
+``ring_rst_n`` are asynchronous inputs. Each enters a two-flop synchronizer in its own
+domain, and ``ring_rst_n`` also enters one in ``clk`` for the core side of the ring
+crossing. Each reset must be held low for at least 8 cycles of its running clock.
+``cluster_id`` is a static strap and may change only while both resets are asserted. The
+three are bounded to one core period (1.111 ns) from the pin instead of having a budget.
 
-Port timing
------------
+Seen at the pins, a core reset proceeds as follows, counting the first ``clk`` edge that
+samples ``rst_n`` low as edge 1. The edge-by-edge sequence inside the block is given in the
+specification (Legnano-VPU specification, Clocks, resets and modes).
 
-======================= ========== ============================================================
-Ports                   Edge       Budget outside the block
-======================= ========== ============================================================
-issue_*, result_*       west       40% of the ``clk`` period, in and out
-axi_*                   north      55% of the ``clk`` period, in and out
-ring_in_*, ring_out_*   south      45% of the ``ring_clk`` period, in and out
-cluster_id              south      static strap, stable while either reset is released
-scan_*, test_mode       south      shift at 100 MHz, ``scan_en`` and ``test_mode`` held at 0 in
-                                   functional operation
-======================= ========== ============================================================
+======================= =============================================================================
+Edge                    At the pins
+======================= =============================================================================
+1 and 2                 ``rst_n`` passes the synchronizer
+3                       ``issue_ready`` and the AXI ready outputs fall to 0. A transfer on this edge
+                        is still accepted and then abandoned.
+4                       the top's logic is in reset, readies stay 0 while the reset lasts, and ring
+                        accesses are answered with status ``CORE_RESET``
+5                       the engines are in reset
+======================= =============================================================================
 
-Budgets count from the mean clock arrival at the block's registers, and every port is
-registered next to its pin. Each input is driven by a cell no stronger than
-``BUFx4_ASAP7_75t_R`` and each output sees 4 fF.
+The release follows the same sequence, and the issue and AXI ports are ready from the fifth
+edge that samples ``rst_n`` high. Each engine then clears its register file before it takes
+an instruction, about 70 cycles after the release, so an issue port's pin slice takes two
+instructions and holds its ready at 0 until then. The L1 contents are kept. The
+control core and the NoC interface on ``clk`` must be reset together with ``rst_n``,
+because transfers in flight on the issue, result and AXI ports are abandoned on both sides.
 
-Power and layers
-----------------
+A ring reset alone resets the ring node and both sides of the ring crossing, and leaves the
+engines, the L1, the AXI port and the ring registers running. The node leaves reset two
+``ring_clk`` edges after ``ring_rst_n`` rises. While it is in reset it sends nothing, so
+words that reach it in that time are lost, other clusters' traffic included. An access in
+flight is abandoned, and the master must send it again.
 
-The block routes signals on M1 to M7 and carries its supply mesh on M8 and M9, where the
-chip's grid connects. Every fourth M7 track is left free over the whole block for the
-chip's NoC and test feedthroughs. The static IR-drop budget inside the block is 2% of the
-supply at the top level and 1% in each engine, which leaves the chip its share of the 3%
-limit per rail.
+Port budgets
+------------
+
+Every port budget is a share of the clock period given to the logic outside the block,
+counted from the mean arrival of the clock at the block's registers. Every port is
+registered next to its pin. The sign-off drives each input from ``BUFx4_ASAP7_75t_R`` and
+loads each pin with 4 fF.
+
+========================================== ============ ============================ ===================
+Ports                                      Clock        Budget outside the block     Modes
+========================================== ============ ============================ ===================
+``issue_*``, ``result_*``                  ``clk``      40%, in and out              func and shift
+``axi_*``                                  ``clk``      55%, in and out              func and shift
+``ring_in_*``, ``ring_out_*``              ``ring_clk`` 45%, in and out              func and shift
+``scan_in[92:0]``, ``scan_out[92:0]``      ``clk``      40%, in and out              shift (a false
+                                                                                     path in func)
+``scan_in[93]``, ``scan_out[93]``          ``ring_clk`` 40%, in and out              shift (a false
+                                                                                     path in func)
+``rst_n``, ``ring_rst_n``, ``cluster_id``  none         bounded to 1.111 ns, no hold both
+                                                        check
+``scan_en``, ``test_mode``                 none         constant in each mode        both
+========================================== ============ ============================ ===================
+
+The shift mode keeps the functional shares at its 10 ns period, so that no port is left
+without a clock. Scan ports have no budget of their own in the specification and take the
+issue ports' 40%. Inside the block, each engine port keeps 40% of the period and leaves 60%
+to the top's register, the channel wiring and its repeaters.
+
+Supply
+------
+
+The supply pins are ``VDD`` and ``VSS`` on M9, which are also the straps of the top's mesh.
+The chip's grid connects to them and to nothing below M9.
+
+====== ====== ======================== ======== =========================== =================
+Layer  Net    Strap centres (um)       Width    Extent (um)                 Straps
+====== ====== ======================== ======== =========================== =================
+M9     VSS    x = 16.08 + 6k, k 0..55  2.0 um   y 1.071 to 277.569           56, supply pins
+M9     VDD    x = 19.08 + 6k, k 0..54  2.0 um   y 1.071 to 277.569           55, supply pins
+M8     VSS    y = 16.08 + 6k, k 0..43  2.0 um   x 1.080 to 346.464           44
+M8     VDD    y = 19.08 + 6k, k 0..43  2.0 um   x 1.080 to 346.464           44
+====== ====== ======================== ======== =========================== =================
+
+Each rail's straps lie at a 6 um pitch, the two rails 3 um apart, so 1 um of each layer is
+left between two straps. M8 and M9 are joined by via arrays at a cut pitch of 0.114 um
+wherever two straps of one net cross. The mesh reaches the top's M6 straps and the engines'
+M6 supply pins through groups of three minimum-width M7 wires, one group for each rail every
+5.12 um (VSS at x = 5.392, 5.456 and 5.520 um, VDD at 5.648, 5.712 and 5.776 um, each plus
+5.12k um, k 0..66). The engine's own grid ends in the same groups on M6, which are its supply pins
+(VSS at y = 5.392 + 5.12k um, VDD at 5.648 + 5.12k um, three wires 0.064 um apart, k 0..23).
+
+The drop figures assume that the chip feeds each rail from bumps every 48 um, with three
+feed points 7 um apart along an M9 strap under each 16 um pad:
+
+====== ========================== ========================================= ===========
+Rail   x (um)                     y (um)                                    Points
+====== ========================== ========================================= ===========
+VDD    19.08 + 48i, i 0..6        13, 20 and 27, each plus 48j, j 0..5      126
+VSS    34.28 + 48i, i 0..6        37, 44 and 51, each plus 48j, j 0..4      105
+====== ========================== ========================================= ===========
+
+A chip grid with sparser feed points to the M9 straps raises the drop above the figures
+below.
+
+Static drop budget
+~~~~~~~~~~~~~~~~~~
+
+The static IR-drop limit of the specification is 3% of the supply per rail for the whole
+cluster. The drops of the engine and the top add, so the limit is shared as 1% in each
+engine and 2% at the top, and the cluster takes the whole 3%. The sign-off measures the top
+from ideal sources at the feed points above, so the drop in the chip's own grid and bumps
+up to those points is outside the 3% and must be budgeted by the chip. The macros are
+counted at 1.5 mW for each ``fakeregfile_64x64`` and 3 mW for each ``fakeram_256x64``, so
+every drop figure is an estimate.
+
+Reserved tracks
+---------------
+
+Every fourth track of M7 over the top, and of M6 over each engine, is kept free for the
+chip's NoC and test feedthroughs. The yield rules block these tracks for the whole die
+(Yield rules), so no signal, clock wire, strap or pin of the block lies on them, as
+check-rules-engine and check-rules-cluster found on the routed databases of 678f4ad.
+
+====== ========== ========== =============== =========== ================================ ==========
+Level  Layer      Direction  Track grid (um) Blockage    Reserved centres (um)            Reserved
+                                                         width                            tracks
+====== ========== ========== =============== =========== ================================ ==========
+top    M7         vertical   x = 0.016 +     0.032 um    x = 0.208 + 0.256k, k 0..1356    1,357 of
+                             0.064n                                                       5,431
+engine M6         horizontal y = 0.016 +     0.032 um    y = 0.208 + 0.256k, k 0..489     490 of
+                             0.064n                      (engine coordinates)             1,962
+====== ========== ========== =============== =========== ================================ ==========
+
+The reserved tracks are the tracks of index 3, 7, 11 and so on of the kit's grid on that
+layer, counted from the die edge. A feedthrough on a reserved M7 track crosses the engines
+below it. The reserved M6 tracks lie inside the engines, under the top's M7.
 
 Scan
 ----
 
-The block has 94 scan chains of at most 400 flip-flops, each on its own ``scan_in`` and
-``scan_out`` port: 20 in each engine and 14 at the top, of which chain 93 holds the
-``ring_clk`` flip-flops. Each chain inverts once for every odd number of SDFH flip-flops on
-it, because their QN output drives the next scan input. ``test_mode`` opens every clock gate.
+The block has 94 scan chains of at most 400 flops, each on its own ``scan_in`` and
+``scan_out`` port. Chains 0 to 79 are the engines' (engine ``e`` on bits 20e to 20e+19),
+chains 80 to 92 are the top's ``clk`` flops and chain 93 is the top's ``ring_clk`` flops.
+No chain mixes the two clocks, and no chain ends on a synchronizer's first stage. The
+longest chain holds 240 flops in the engine and 352 at the top (check-floorplan-engine and
+check-floorplan-cluster on 678f4ad). The order of the flops in each chain is written by the
+layout to ``build/engine/scan_chains.txt`` and ``build/cluster/scan_chains.txt``.
+
+Every scan flop is an ``SDFH`` cell, whose QN output drives the next scan input. Each flop
+therefore inverts, and a chain of odd length returns its data inverted.
+
+======= ============ ============= ================== ========================================
+Mode    ``scan_en``  ``test_mode`` Clocks             Use
+======= ============ ============= ================== ========================================
+func    0            0             1.111 ns and 10 ns functional operation
+shift   1            1             10 ns both         scan load and unload, every clock gate
+                                                      held open through its test enable
+======= ============ ============= ================== ========================================
+
+There is no capture mode in the sign-off set, and at-speed capture is not planned. In the
+RTL, ``scan_out`` is tied to 0. The chains are stitched in the layout, and the stitched
+netlists are the views above.
+
+Power
+-----
+
+The figures below come from the sign-off's power analysis of each level at the typical
+corner, in mode func at 1.111 ns with extracted parasitics, and from the project's own
+idle analysis. The workload is the testbench's sustained MXFP8 matrix multiply
+(``+test=workload``) and the idle run is ``+test=idle`` (clocks running, nothing issued).
+The macros have typical-only views and stated powers, so every figure that includes them is
+an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 16 26 10
+
+   * - Figure
+     - Value
+     - Corner and workload
+     - Run
+     - Commit
+   * - cluster, total
+     - 217.8 mW
+     - TT, workload
+     - ``runs/2026-12-20-top-first-signoff.rst``
+     - 678f4ad
+   * - cluster, L1 banks and engines
+     - 212.3 mW
+     - TT, workload
+     - ``runs/2026-12-20-top-first-signoff.rst``
+     - 678f4ad
+   * - engine, total
+     - 40.1 mW
+     - TT, workload
+     - ``runs/2026-12-20-engine-signoff-store-fence.rst``
+     - 4ddcd34
+   * - engine, its six register macros' Liberty internal power
+     - 22.2 mW
+     - TT, workload
+     - ``runs/2026-12-20-top-ir-mesh.rst``
+     - 4ddcd34
+   * - engine standard cells, idle against workload
+     - 0.424 of 8.889 mW (4.8%)
+     - TT, idle and workload
+     - check-targets (README, Targets and results)
+     - 4ddcd34
+   * - top standard cells, idle against workload
+     - 2.147 of 5.482 mW (39.2%)
+     - TT, idle and workload
+     - check-targets (README, Targets and results, and ``signoff/pending``)
+     - 678f4ad
+   * - static drop, engine
+     - 0.66%
+     - TT, workload
+     - ``runs/2026-12-20-engine-signoff-store-fence.rst``
+     - 4ddcd34
+   * - static drop, top
+     - 4.43% (VDD), 4.80% (VSS)
+     - TT, workload
+     - ``runs/2026-12-20-top-first-signoff.rst``
+     - 678f4ad
+   * - static drop, both levels together
+     - 5.46%
+     - TT, workload
+     - check-targets (``signoff/pending``)
+     - 678f4ad
+
+The top's drop and idle power exceed their limits (2% and 15%) and are open items of the
+sign-off. Each engine's 40.1 mW includes its register macros' Liberty internal power on
+top of the stated 1.5 mW per macro. The figures are recorded in ``runs/signoff.csv``.
 
 Ring register map
 -----------------
 
-The register map and packet format are in ``ring_registers.rst``. The STATUS register's
-idle bits let software drain the engines and the AXI port before a planned core reset.
+The packet format, the register map and the access rules are given in Ring registers. The
+STATUS register's idle bits let software drain the engines and the AXI port before a
+planned core reset.
