@@ -118,7 +118,7 @@ proc apply_yield_rules {} {
 # layer, via and cut pitch in um. Two cuts closer than the cut pitch are never both drawn,
 # so the middle wire's vias are set aside along it. The wires are the level's supply pins
 # unless a grid above them carries the pins. A target at least two_cut_width um wide gets two
-# cuts a quarter of its width either side of its middle, for the kit's minimum-cut rule.
+# cuts a quarter of the overlap either side of its middle, for the kit's minimum-cut rule.
 proc draw_supply_groups {layer_name group_pitch connections {with_pins 1} {two_cut_width 0}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -222,11 +222,17 @@ proc draw_supply_groups {layer_name group_pitch connections {with_pins 1} {two_c
                     if {$centre - $cut < $across_min || $centre + $cut > $across_max} {
                         continue
                     }
+                    set two_cuts [expr {$two_cut_width > 0 && $along_max - $along_min >= round($two_cut_width * $dbu)}]
+                    set along_min [expr {max($along_min, $start + $cut)}]
+                    set along_max [expr {min($along_max, $end - $cut)}]
                     set span [expr {$along_max - $along_min}]
+                    if {$span < $cut} {
+                        continue
+                    }
                     set shift [expr {min(50, $span / 2 - $cut / 2)}]
                     set middle [expr {($along_min + $along_max) / 2 + ($track == 2 ? $shift : -$shift)}]
                     set positions [list $middle]
-                    if {$two_cut_width > 0 && $span >= round($two_cut_width * $dbu)} {
+                    if {$two_cuts} {
                         set positions [list [expr {$middle - $span / 4}] [expr {$middle + $span / 4}]]
                     }
                     foreach along $positions {
