@@ -123,7 +123,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {$level eq "engine"} {
-    result [expr {abs($utilization - 52.0) <= 3.0}] utilization [format "%.1f%% of the core, 52%% within 3 points" $utilization]
+    result [expr {abs($utilization - 52.0) <= 1.0}] utilization [format "%.1f%% of the core, 52%% within 1 point" $utilization]
 } else {
     puts [format "NOTE utilization: %.1f%% of the core; the top has no utilization target" $utilization]
 }

@@ -61,7 +61,7 @@ step fourstate-bad-cases 600 make check-fourstate-selftest
 step fourstate 900 make check-fourstate
 
 # floorplan and scan targets, and the check's own bad case
-step floorplan 300 env LEVEL=engine FLOORPLAN_DEF=build/engine/4_place.def openroad -exit -no_init -threads "$THREADS" scripts/check_floorplan.tcl
+step floorplan 300 env LEVEL=engine FLOORPLAN_DEF=build/engine/4_place_unrepaired.def openroad -exit -no_init -threads "$THREADS" scripts/check_floorplan.tcl
 step floorplan-bad-case 300 scripts/check_floorplan_selftest.sh
 
 if [ $failed -gt 0 ]; then

@@ -14,6 +14,9 @@ set chains [dict create clk [lsort -integer [lmap port [get_ports scan_in*] {
 }]]]
 stitch_scan_chains $chains $build/scan_chains.txt
 
+# placed and stitched, before any repair: the outline was sized for 52% at this point
+write_def $build/4_place_unrepaired.def
+
 # scan enable and the other high fanout nets get their buffer trees here
 estimate_parasitics -placement
 repair_design
