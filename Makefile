@@ -187,12 +187,7 @@ signoff:
 	done; \
 	if [ -z "$$failed" ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL:$$failed"; exit 1; fi
 
-# layout pictures of the routed levels from their GDS: M5 and M6 of the engine, M6 and M7 of the top
-picture_layers_engine := 50/0,60/0
-picture_layers_cluster := 60/0,70/0
-doc/images/vpu_%.png: build/%/final.gds scripts/picture.py
-	$(PYTHON_EXE) scripts/picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ 800 "$(picture_layers_$*)"
+# layout and placement pictures of the routed levels
+include scripts/pictures.mk
 
-.PHONY: pictures
-pictures: doc/images/vpu_engine.png doc/images/vpu_cluster.png
 include scripts/docs.mk
