@@ -191,3 +191,4 @@ signoff:
 include scripts/pictures.mk
 
 include scripts/docs.mk
+include scripts/handoff.mk
