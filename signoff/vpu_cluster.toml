@@ -115,9 +115,12 @@ reason = "the counter clock gate opens only while the counters run, are cleared 
 # feed points where the chip's bumps would sit: each rail every 48 um on its M9 straps,
 # three points along the strap under a 16 um pad, the VSS columns 15.2 um east of VDD's
 [power]
-# The engines draw the power of their own sign-off run (4ddcd34, figure power_mw). A full
-# run left it out of the drop (57.4 mW in all) while a run of the drop alone counted it.
-macro_mw.vpu_engine = 40.1
+# Each engine draws the standard-cell power of its own sign-off run (8.888 mW at TT on the
+# sustained workload, run on 5105687) plus the stated 1.5 mW for each of its six register
+# macros: 8.888 + 6 x 1.5 = 17.9 mW. The engine's own run counts each macro's Liberty
+# internal power as well (22.2 mW in all, 40.1 mW per engine); the drop at that figure is
+# recorded beside this one.
+macro_mw.vpu_engine = 17.9
 sources.VDD = [
     ["M9", 19.08, 13.00], ["M9", 19.08, 20.00], ["M9", 19.08, 27.00], ["M9", 19.08, 61.00],
     ["M9", 19.08, 68.00], ["M9", 19.08, 75.00], ["M9", 19.08, 109.00], ["M9", 19.08, 116.00],
