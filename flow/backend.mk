@@ -21,8 +21,15 @@ build/engine/6_route.stamp: build/engine/5_cts.odb FORCE
 build/engine/6_route.odb: build/engine/6_route.stamp
 	$(engine_backend_env) $(call layout,flow/engine/route.tcl,build/engine/6_route.log)
 
-build/engine/7_final.stamp: build/engine/6_route.odb FORCE
-	@$(call stamp,build/engine/6_route.odb $(engine_backend_scripts) flow/engine/finish.tcl,$(engine_backend_env))
+# repairs on the routed database, as an ECO; a clean database passes unchanged
+build/engine/6_eco.stamp: build/engine/6_route.odb FORCE
+	@$(call stamp,build/engine/6_route.odb $(engine_backend_scripts) flow/eco.tcl,$(engine_backend_env) $(engine_eco_margins))
+
+build/engine/6_eco.odb: build/engine/6_eco.stamp
+	$(engine_backend_env) $(engine_eco_margins) $(call layout,flow/eco.tcl,build/engine/6_eco.log)
+
+build/engine/7_final.stamp: build/engine/6_eco.odb FORCE
+	@$(call stamp,build/engine/6_eco.odb $(engine_backend_scripts) flow/engine/finish.tcl,$(engine_backend_env))
 
 build/engine/7_final.odb build/engine/final.def &: build/engine/7_final.stamp
 	$(engine_backend_env) $(call layout,flow/engine/finish.tcl,build/engine/7_final.log)

@@ -30,8 +30,15 @@ build/cluster/6_route.stamp: build/cluster/5_cts.odb FORCE
 build/cluster/6_route.odb: build/cluster/6_route.stamp
 	$(cluster_backend_env) $(call layout,flow/cluster/route.tcl,build/cluster/6_route.log)
 
-build/cluster/7_final.stamp: build/cluster/6_route.odb FORCE
-	@$(call stamp,build/cluster/6_route.odb $(cluster_backend_scripts) flow/cluster/finish.tcl,$(cluster_backend_env))
+# repairs on the routed database, as an ECO; a clean database passes unchanged
+build/cluster/6_eco.stamp: build/cluster/6_route.odb FORCE
+	@$(call stamp,build/cluster/6_route.odb $(cluster_backend_scripts) flow/eco.tcl,$(cluster_backend_env) $(cluster_eco_margins))
+
+build/cluster/6_eco.odb: build/cluster/6_eco.stamp
+	$(cluster_backend_env) $(cluster_eco_margins) $(call layout,flow/eco.tcl,build/cluster/6_eco.log)
+
+build/cluster/7_final.stamp: build/cluster/6_eco.odb FORCE
+	@$(call stamp,build/cluster/6_eco.odb $(cluster_backend_scripts) flow/cluster/finish.tcl,$(cluster_backend_env))
 
 build/cluster/7_final.odb build/cluster/final.def &: build/cluster/7_final.stamp
 	$(cluster_backend_env) $(call layout,flow/cluster/finish.tcl,build/cluster/7_final.log)

@@ -1,5 +1,5 @@
 source flow/engine/backend.tcl
-load_stage 6_route
+load_stage 6_eco
 timing_setup_propagated
 
 # filler cells in every gap of the rows, of each threshold flavour, so every implant area is closed
