@@ -119,7 +119,9 @@ proc apply_yield_rules {} {
 # so the middle wire's vias are set aside along it. The wires are the level's supply pins
 # unless a grid above them carries the pins. A target at least two_cut_width um wide gets two
 # cuts a quarter of the overlap either side of its middle, for the kit's minimum-cut rule.
-proc draw_supply_groups {layer_name group_pitch connections {with_pins 1} {two_cut_width 0}} {
+# Each position of extra_centres (um) gets a pair of groups of its own, VSS and VDD on either
+# side of the reserved track nearest to it.
+proc draw_supply_groups {layer_name group_pitch connections {with_pins 1} {two_cut_width 0} {extra_centres {}}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set dbu [$block getDbUnitsPerMicron]
@@ -142,6 +144,31 @@ proc draw_supply_groups {layer_name group_pitch connections {with_pins 1} {two_c
         error "no reserved $layer_name tracks found: the yield rules were not applied"
     }
     set reserved [lsort -integer $reserved]
+    set anchors {}
+    foreach reserved_position $reserved {
+        if {($reserved_position - [lindex $reserved 0]) % $group_pitch == 0} {
+            lappend anchors $reserved_position
+        }
+    }
+    foreach centre_um $extra_centres {
+        set centre [expr {round($centre_um * $dbu)}]
+        set nearest [lindex $reserved 0]
+        foreach reserved_position $reserved {
+            if {abs($reserved_position - $centre) < abs($nearest - $centre)} {
+                set nearest $reserved_position
+            }
+        }
+        set anchor [expr {$nearest - 4 * $track_pitch}]
+        set clear 1
+        foreach other $anchors {
+            if {abs($other - $anchor) < 8 * $track_pitch} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            lappend anchors $anchor
+        }
+    }
     set low [expr {$horizontal ? [$core yMin] : [$core xMin]}]
     set high [expr {$horizontal ? [$core yMax] : [$core xMax]}]
     set start [expr {$horizontal ? [$core xMin] : [$core yMin]}]
@@ -191,10 +218,7 @@ proc draw_supply_groups {layer_name group_pitch connections {with_pins 1} {two_c
             $term setSigType [expr {$net_name eq "VDD" ? "POWER" : "GROUND"}]
         }
         set cuts [dict create]
-        foreach reserved_position $reserved {
-            if {($reserved_position - [lindex $reserved 0]) % $group_pitch != 0} {
-                continue
-            }
+        foreach reserved_position $anchors {
             foreach track {1 2 3} {
                 set centre [expr {$reserved_position + ($group_start + $track) * $track_pitch}]
                 if {$centre - $half_width < $low || $centre + $half_width > $high} {

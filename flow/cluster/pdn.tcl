@@ -124,8 +124,18 @@ foreach net_name {VDD VSS} {
 # M7 supply groups join the top's M6 straps and the engines' M6 supply pins below and the
 # mesh above. The M9 straps are the top's supply pins.
 # Wires of M8 from 1.805 um wide need two cuts from below, so each group wire gets two cuts
-# into each 2 um mesh strap.
-draw_supply_groups M7 5.12 {M6 VIA67 0.078 M8 VIA78 0.078} 0 1.805
+# into each 2 um mesh strap. The drop analysis draws each engine's current from the middle
+# of its M6 supply pins, so a pair of groups stands over each engine column's centre line.
+# With the nearest cut 1.7 um away, the current crossed about 20 ohm of minimum-width M6
+# there, and the engines read 12.4 mV of drop against 6.2 mV at the worst cell of the top.
+set engine_centres {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vpu_engine"} {
+        set box [$inst getBBox]
+        lappend engine_centres [$block dbuToMicrons [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+}
+draw_supply_groups M7 5.12 {M6 VIA67 0.078 M8 VIA78 0.078} 0 1.805 [lsort -unique -real $engine_centres]
 
 check_power_grid -net VDD
 check_power_grid -net VSS
