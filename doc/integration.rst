@@ -17,28 +17,38 @@ placed by the floorplan script and keep their positions through the later stages
 Hand-off views
 --------------
 
+``make handoff`` builds the views of both levels from their routed databases into
+``build/handoff/engine`` and ``build/handoff/cluster``, with ``checksums.sha256`` and
+``files.txt`` naming the commit and the run that made them.
+
 =========== ====================================================================================
 View        Contents
 =========== ====================================================================================
-GDS         the cluster with the four engines merged in, the L1 banks and the engines' register
-            macros as empty cells (black boxes)
-LEF         abstract of the cluster: signal pins on M4 (west) and M5 (north, south), supply pins
-            on M9, and an obstruction over the whole die on every layer from M1 to M9
+GDS         the level with its blocks merged in (the engines into the cluster), the L1 banks and
+            the register macros as empty cells (black boxes)
+LEF         abstract: signal pins on M4 (west) and M5 (north, south), supply pins on M9 at the
+            cluster and on M6 at the engine. M1 to M5, M8 and M9 are obstructed over the block
+            but for the pins. M7 is obstructed but for every fourth track along the whole
+            cluster, and M6 but for every fourth engine track over each engine copy
+            (``vpu_cluster.tracks`` lists them)
 Liberty     timing views at the slow, typical and fast corners, each written in a session of its
             own from the routed layout, without driving cells at the inputs
 Verilog     the final netlist of each level, without taps and fillers
-SPEF        parasitics of each level, extracted from the routed layout
-SDC         ``vpu_cluster.sdc`` beside the views, written by make from the functional constraints
-            without their driving cells and scan cuts, and ``constraints/vpu_cluster.shift.sdc``
+SPEF        parasitics at each corner, each extracted from the kit's single RC model
+SDC         ``vpu_cluster.func.sdc`` and ``vpu_cluster.shift.sdc``, with each clock's mean
+            register arrival resolved to a number for each corner (``::handoff_corner``,
+            slow by default); they must be timed with propagated clocks
 =========== ====================================================================================
 
-The Makefile builds every view from a clean checkout. The engine's views (LEF, Liberty at
-each corner, netlist and SPEF) are built first, and the top is laid out against them.
+The engine's views are built first, and the top is laid out against them. ``make
+check-abstract-tracks`` confirms on the abstracts that each reserved track is open and
+every other track is obstructed, and ``make check-handoff-integration`` reads the
+cluster's Liberty and abstract into a die of their own with the SDC of each mode, and
+fails on any warning.
 
-Note that the abstract closes M1 to M9 over the whole die. A chip router that reads only the
-LEF will therefore use neither the reserved M7 tracks nor the gaps in the M8 and M9 mesh.
-Feedthroughs on the reserved tracks must be placed from the positions given under Reserved
-tracks, against the GDS or DEF of the block.
+The M6 openings over the engines follow the engine's own M6 grid, which is offset from
+the cluster's by 16 nm over the upright engines and 8 nm over the mirrored ones. A chip
+wire on those tracks must follow the engine's grid there.
 
 Pin map
 -------
@@ -216,7 +226,8 @@ left between two straps. M8 and M9 are joined by via arrays at a cut pitch of 0.
 wherever two straps of one net cross. The mesh reaches the top's M6 straps and the engines'
 M6 supply pins through groups of three minimum-width M7 wires, one group for each rail every
 5.12 um (VSS at x = 5.392, 5.456 and 5.520 um, VDD at 5.648, 5.712 and 5.776 um, each plus
-5.12k um, k 0..66). The engine's own grid ends in the same groups on M6, which are its supply pins
+5.12k um, k 0..66), with one more pair of groups over the centre line of each engine column.
+Each group wire meets each M8 strap with two cuts. The engine's own grid ends in the same groups on M6, which are its supply pins
 (VSS at y = 5.392 + 5.12k um, VDD at 5.648 + 5.12k um, three wires 0.064 um apart, k 0..23).
 
 The drop figures assume that the chip feeds each rail from bumps every 48 um, with three
