@@ -173,21 +173,38 @@ check-floorplan-engine: build/engine/4_place.odb
 check-floorplan-selftest:
 	scripts/check_floorplan_selftest.sh
 
-# every level from the sources to GDS, the sign-off of each and the own checks, in order; the
-# run goes on past a failed check and fails at the end, listing what failed (outside CI)
-signoff_steps := finish-engine views-engine signoff-engine check-fourstate check-scan-engine check-rules-engine \
+# Every level from the sources to GDS, the sign-off of each and the own checks, in order. The
+# run goes on past a failed check and fails at the end, listing what failed (outside CI).
+# SIGNOFF_FLAGS passes options to each sign-off run: --record after a change that moves the
+# recorded figures, --release for a release.
+SIGNOFF_FLAGS ?=
+signoff_steps := finish-engine views-engine signoff-engine check-scan-engine check-rules-engine \
 	check-floorplan-engine finish-cluster views-cluster signoff-cluster check-scan-cluster check-rules-cluster \
-	check-floorplan-cluster check-flat-timing check-targets
+	check-floorplan-cluster check-flat-timing check-targets check-rule-restrictions handoff check-abstract-tracks \
+	check-handoff-integration pictures
 signoff_needed := finish-engine views-engine finish-cluster views-cluster
+
+# The RTL benches need no layout and run beside the levels.
+signoff_rtl_steps := check-fourstate check-probes check-lanes
 
 .PHONY: signoff
 signoff:
 	@mkdir -p build/signoff; failed=""; \
+	for step in $(signoff_rtl_steps); do \
+		$(MAKE) --no-print-directory $$step > build/signoff/make_$$step.log 2>&1; echo $$? > build/signoff/make_$$step.status; \
+	done & rtl_benches=$$!; \
 	for step in $(signoff_steps); do \
 		echo "== $$step"; \
 		if ! $(MAKE) --no-print-directory $$step > build/signoff/make_$$step.log 2>&1; then \
 			tail -5 build/signoff/make_$$step.log; failed="$$failed $$step"; \
 			case " $(signoff_needed) " in *" $$step "*) echo "FAIL $$step: the later steps need it"; break;; esac; \
+		fi; \
+	done; \
+	wait $$rtl_benches; \
+	for step in $(signoff_rtl_steps); do \
+		echo "== $$step"; \
+		if [ "$$(cat build/signoff/make_$$step.status 2>/dev/null)" != 0 ]; then \
+			tail -5 build/signoff/make_$$step.log; failed="$$failed $$step"; \
 		fi; \
 	done; \
 	if [ -z "$$failed" ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL:$$failed"; exit 1; fi

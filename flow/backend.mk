@@ -78,4 +78,4 @@ finish-engine: build/engine/final.gds
 views-engine: $(engine_view_dir)/vpu_engine.lef $(engine_view_dir)/vpu_engine.v $(engine_view_dir)/vpu_engine.spef $(engine_routed_views)
 
 signoff-engine: build/engine/final.gds build/engine/final.def
-	signoff run signoff/vpu_engine.toml -j $(SIGNOFF_CORES) --out build/signoff/vpu_engine
+	signoff run signoff/vpu_engine.toml -j $(SIGNOFF_CORES) --out build/signoff/vpu_engine $(SIGNOFF_FLAGS)

@@ -99,4 +99,4 @@ finish-cluster: build/cluster/final.gds
 views-cluster: $(cluster_view_dir)/vpu_cluster.lef $(cluster_view_dir)/vpu_cluster.v $(cluster_view_dir)/vpu_cluster.spef $(cluster_routed_views)
 
 signoff-cluster: build/cluster/final.gds build/cluster/final.def
-	signoff run signoff/vpu_cluster.toml -j $(SIGNOFF_CORES) --out build/signoff/vpu_cluster
+	signoff run signoff/vpu_cluster.toml -j $(SIGNOFF_CORES) --out build/signoff/vpu_cluster $(SIGNOFF_FLAGS)
