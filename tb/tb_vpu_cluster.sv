@@ -201,6 +201,8 @@ module tb_vpu_cluster;
   int errors = 0;
   longint cycle = 0;
   int lanes = 4;
+  // set by a wrapper that overrides LANES, since the CLUSTER register follows only the default
+  int engine_lanes = 0;
   tb_random rng;
 
   always @(posedge clk) cycle++;
@@ -449,6 +451,10 @@ module tb_vpu_cluster;
     lanes = int'(data[15:12]);
     if (data[5:0] !== CLUSTER || data[11:8] !== 4'd4 || lanes < 2 || lanes > 4)
       fail($sformatf("CLUSTER register %08h: cluster %0d engines %0d lanes %0d", data, data[5:0], data[11:8], lanes));
+    if (engine_lanes != 0 && engine_lanes != lanes) begin
+      $display("CLUSTER register reads LANES %0d, the engines are built with %0d", lanes, engine_lanes);
+      lanes = engine_lanes;
+    end
   endtask
 
   // reset
@@ -984,6 +990,30 @@ module tb_vpu_cluster;
     end
   endtask
 
+  // A .vv whose upper scale register is buffered and whose lower one is not. The .vf ahead
+  // of it keeps the other entry in use, and the load of its vs1 ends at a different point
+  // of that .vf's beats in each round, so the lower scale is still missing at the head of
+  // the queue in some of them.
+  task automatic directed_scale_misses(int engine);
+    int base;
+    base = region_base(engine);
+    issue(engine, enc_csr(5, 0, 0, CSR_VMXFMT));
+    issue(engine, enc_vsetivli(0, 8, 32));
+    for (int r = 0; r < 4; r++) issue(engine, enc_load(8 + r, 32, 0), 32'(base + 32 * r));
+    for (int r = 0; r < 4; r++) issue(engine, enc_load(14 + r, 32, 0), 32'(base + 1024 + 32 * r));
+    for (int delay = 0; delay < 12; delay++) begin
+      issue(engine, enc_load(14, 32, 0), 32'(base + 1024 + 8 * delay));
+      wait_quiet(engine);
+      issue(engine, enc_load(10, 32, 0), 32'(base + 64 + 8 * delay));
+      wait_cycles(delay);
+      issue(engine, enc_vmxdotp(1, 0, 20, 0, 8, 17), rng.data_word(), 32'(rng.scale_byte()));
+      issue(engine, enc_vmxdotp(1, 0, 21, 0, 9, 15), rng.data_word(), 32'(rng.scale_byte()));
+      issue(engine, enc_vmxdotp(0, 0, 22, 10, 9, 14));
+      issue(engine, enc_vmv_x_s(1, 22));
+    end
+    dump(engine);
+  endtask
+
   // numeric vectors through every form: .vv and .vf for FP32, .ww and .wf for BF16
   task automatic directed_numeric(int engine);
     for (int i = engine; i < numeric_count; i += ENGINES) begin
@@ -1039,6 +1069,7 @@ module tb_vpu_cluster;
           directed_unaligned(engine);
           directed_dotp_registers(engine);
           directed_scale_buffer(engine);
+          directed_scale_misses(engine);
           directed_numeric(engine);
           threads_done++;
         end
@@ -1807,6 +1838,20 @@ module tb_vpu_cluster;
     l1_check(0, 32768);
   endtask
 
+  // no counter can pass the clk cycles from its clear to the read
+  function automatic void check_counter_span(logic [31:0] busy [ENGINES], logic [31:0] dotp [ENGINES],
+                                             logic [31:0] conflicts, longint span);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (busy[e] > span || dotp[e] > span)
+        fail($sformatf("ENGINE%0d counters BUSY %0d DOTP %0d exceed the %0d cycles since the clear", e, busy[e],
+                       dotp[e], span));
+    end
+    if (conflicts > span)
+      fail($sformatf("L1_CONFLICTS %0d exceeds the %0d cycles since the clear", conflicts, span));
+  endfunction
+
+  longint counted_from;
+
   // register map, forwarding and the one-request rule over the ring
   task automatic run_ring();
     logic [31:0] data;
@@ -1904,6 +1949,7 @@ module tb_vpu_cluster;
     // counters: clear, run, stop
     l1_fill(0, 4096);
     for (int e = 0; e < ENGINES; e++) l1_fill(dump_base(e), 1024);
+    counted_from = cycle;
     ring_write(REG_COUNTER_CONTROL, 32'h3);
     ring_expect(REG_COUNTER_CONTROL, 32'h1, 32'h3);
     issue(0, enc_vsetivli(0, 8, 32));
@@ -1926,6 +1972,7 @@ module tb_vpu_cluster;
       ring_read(reg_engine_dotp(e), dotp[e]);
     end
     ring_read(REG_L1_CONFLICTS, conflicts);
+    check_counter_span(busy, dotp, conflicts, cycle - counted_from);
     beats = 20 * ((8 + lanes - 1) / lanes);
     $display("ring counters: busy %0d %0d %0d %0d, dotp %0d %0d %0d %0d, conflicts %0d, lanes %0d",
              busy[0], busy[1], busy[2], busy[3], dotp[0], dotp[1], dotp[2], dotp[3], conflicts, lanes);
@@ -2087,8 +2134,58 @@ module tb_vpu_cluster;
     latency = int'(core0.result_cycles[0] - core0.issue_cycles[0]);
   endtask
 
+  // The two scale buffer entries must serve alike. A .vv whose upper scale register is
+  // buffered fetches its lower one at the head into the other entry, once entry 0 and once
+  // entry 1, and must reach its result in the same number of cycles.
+  task automatic scale_entry_rounds(output int cycles [2]);
+    issue(0, enc_vsetivli(0, 8, 32));
+    for (int round = 0; round < 2; round++) begin
+      for (int r = 20; r < 26; r++) issue(0, enc_vmv_v_x(r), 32'h3f80_3f80 + 32'(r));
+      issue(0, enc_vmv_x_s(1, 25));
+      issue(0, enc_vmxdotp(1, 0, 10, 0, 2, round == 0 ? 20 : 25), 32'h3838_3838, 127);
+      issue(0, enc_vmv_x_s(1, 10));
+      issue(0, enc_vmxdotp(1, 0, 11, 0, 2, round == 0 ? 25 : 20), 32'h3838_3838, 127);
+      issue(0, enc_vmv_x_s(1, 11));
+      wait_quiet(0);
+      wait_cycles(30);
+      core0.issue_cycles.delete();
+      core0.result_cycles.delete();
+      core0.log_cycles = 1;
+      issue(0, enc_vmxdotp(0, 0, 14, 1, 2, 24));
+      issue(0, enc_vmv_x_s(1, 14));
+      wait_quiet(0);
+      core0.log_cycles = 0;
+      cycles[round] = int'(core0.result_cycles[0] - core0.issue_cycles[0]);
+    end
+    issue(0, enc_vsetivli(0, lanes, 32));
+  endtask
+
+  // A load into bank 0 while every beat of the arithmetic unit writes bank 0 gets its word
+  // in only through a write slot, which costs the stream exactly one empty beat. Round 0
+  // fills the scale buffer, round 1 runs the stream alone and round 2 with the load.
+  task automatic slot_rounds(output int cycles [3]);
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(30);
+      core0.issue_cycles.delete();
+      core0.result_cycles.delete();
+      core0.log_cycles = 1;
+      issue(0, enc_vsetivli(0, 1, 32));
+      if (round != 1) issue(0, enc_load(16, 32, 0), 32'(1024 + 8 * round));
+      else issue(0, enc_csr(5, 0, 0, CSR_VMXFMT));
+      for (int i = 0; i < 24; i++) issue(0, enc_vmxdotp(1, 0, 8 + i % 6, 0, 2, 4), 32'h3838_3838, 127);
+      issue(0, enc_vmv_x_s(1, 16));
+      issue(0, enc_vmv_x_s(1, 13));
+      wait_quiet(0);
+      core0.log_cycles = 0;
+      cycles[round] = int'(core0.result_cycles[$] - core0.issue_cycles[0]);
+    end
+    issue(0, enc_vsetivli(0, lanes, 32));
+  endtask
+
   task automatic run_latency();
     int latency;
+    int slot_cycles [3];
+    int entry_cycles [2];
     int worst_vf;
     int worst_vv;
     int best_vf;
@@ -2105,6 +2202,18 @@ module tb_vpu_cluster;
     issue(0, enc_vsetivli(0, 8, 32));
     for (int r = 1; r < 8; r++) issue(0, enc_load(r, 32, 0), 32'(64 * r));
     issue(0, enc_vsetivli(0, lanes, 32));
+    scale_entry_rounds(entry_cycles);
+    slot_rounds(slot_cycles);
+    $display("FIGURE latency_slot_stream_cycles %0d", slot_cycles[1]);
+    $display("FIGURE latency_slot_load_cycles %0d", slot_cycles[2]);
+    if (slot_cycles[2] != slot_cycles[1] + 1)
+      fail($sformatf("a stream of dot products takes %0d cycles alone and %0d beside a one-word load, not one more",
+                     slot_cycles[1], slot_cycles[2]));
+    $display("FIGURE latency_scale_entry0_cycles %0d", entry_cycles[0]);
+    $display("FIGURE latency_scale_entry1_cycles %0d", entry_cycles[1]);
+    if (entry_cycles[0] != entry_cycles[1])
+      fail($sformatf("a .vv with one scale buffered takes %0d cycles with the other fetched into entry 0, %0d into entry 1",
+                     entry_cycles[0], entry_cycles[1]));
     worst_vf = 0;
     worst_vv = 0;
     best_vf = 1000;
@@ -2183,15 +2292,19 @@ module tb_vpu_cluster;
   endtask
 
   // clocks running with nothing issued
+  bit idle_window = 0;
+
   task automatic run_idle();
     int busy_edges;
     wait_cycles(100);
     $display("FIGURE idle_start_ns %0.3f", $realtime / 1ns);
     busy_edges = 0;
+    idle_window = 1;
     repeat (2000) begin
       @(posedge clk);
       if (result_valid != 0 || axi_bvalid || axi_rvalid || ring_out_valid) busy_edges++;
     end
+    idle_window = 0;
     $display("FIGURE idle_end_ns %0.3f", $realtime / 1ns);
     if (busy_edges != 0) fail($sformatf("%0d edges with an output valid during the idle window", busy_edges));
     ring_expect(REG_STATUS, 32'h3f, 32'h3f);
@@ -2302,6 +2415,7 @@ module tb_vpu_cluster;
     l1_write(0, image);
     l1_fill(32'h2100, 16384);
 
+    counted_from = cycle;
     ring_write(REG_COUNTER_CONTROL, 3);
     core0.first_issue = -1;
     core1.first_issue = -1;
@@ -2331,6 +2445,7 @@ module tb_vpu_cluster;
       ring_read(reg_engine_dotp(e), dotp[e]);
     end
     ring_read(REG_L1_CONFLICTS, conflicts);
+    check_counter_span(busy, dotp, conflicts, cycle - counted_from);
     not_ready = core0.stall_not_ready + core1.stall_not_ready + core2.stall_not_ready + core3.stall_not_ready;
     nothing = core0.stall_nothing + core1.stall_nothing + core2.stall_nothing + core3.stall_nothing;
 
@@ -2339,6 +2454,7 @@ module tb_vpu_cluster;
     $display("FIGURE workload_start_ns %0.3f", end_ns - real'(finish - start) * period_ns);
     $display("FIGURE workload_end_ns %0.3f", end_ns);
     $display("FIGURE workload_lanes %0d", lanes);
+    $display("FIGURE workload_products_per_engine_cycle %0.2f", 64.0 * 64.0 * 128.0 / (real'(finish - start) * ENGINES));
     $display("FIGURE workload_l1_conflicts %0d", conflicts);
     for (int e = 0; e < ENGINES; e++) begin
       $display("FIGURE workload_engine%0d_busy %0d", e, busy[e]);

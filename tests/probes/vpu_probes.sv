@@ -182,7 +182,48 @@ module vpu_probes;
     end
   end
 
+  // clock gates, counted by the probe bound into each one
+  int gate_edges = 0;
+  int gate_idle_edges = 0;
+
+  // each L1 bank gate opens for an access and while the top's logic is in reset, and at no other edge
+  for (genvar b = 0; b < 16; b++) begin : g_bank_gate
+    always @(posedge tb_vpu_cluster.clk) begin
+      logic expected;
+      expected = tb_vpu_cluster.dut.bank_access[b] | ~tb_vpu_cluster.dut.core_logic_reset_n;
+      #1ps;
+      if (!$isunknown(expected) && tb_vpu_cluster.dut.g_l1[b].u_bank.bank_clk !== expected)
+        fail($sformatf("L1 bank %0d clock %s at an edge with access %b and the top's reset %b", b,
+                       expected ? "closed" : "open", tb_vpu_cluster.dut.bank_access[b],
+                       ~tb_vpu_cluster.dut.core_logic_reset_n));
+    end
+  end
+
+  // each engine root gate opens in reset and at every edge after which the engine reports work
+  logic [3:0] root_clk;
+  logic [3:0] engine_idle;
+  assign root_clk = {tb_vpu_cluster.dut.u_engine3.clk_root, tb_vpu_cluster.dut.u_engine2.clk_root,
+                     tb_vpu_cluster.dut.u_engine1.clk_root, tb_vpu_cluster.dut.u_engine0.clk_root};
+  assign engine_idle = {tb_vpu_cluster.dut.u_engine3.status_idle, tb_vpu_cluster.dut.u_engine2.status_idle,
+                        tb_vpu_cluster.dut.u_engine1.status_idle, tb_vpu_cluster.dut.u_engine0.status_idle};
+
+  always @(posedge tb_vpu_cluster.clk) begin
+    logic [3:0] in_reset;
+    in_reset = ~engine_reset_n;
+    #1ps;
+    for (int e = 0; e < 4; e++) begin
+      if (in_reset[e] === 1'b1 && root_clk[e] !== 1'b1)
+        fail($sformatf("engine %0d root clock closed during its reset", e));
+      if (in_reset[e] === 1'b0 && engine_idle[e] === 1'b1 && root_clk[e] !== 1'b0)
+        fail($sformatf("engine %0d root clock open at an edge after which the engine is idle", e));
+      if (in_reset[e] === 1'b0 && engine_idle[e] === 1'b0 && root_clk[e] !== 1'b1)
+        fail($sformatf("engine %0d root clock closed at an edge after which the engine is busy", e));
+    end
+  end
+
   final begin
+    $display("probes: %0d gated clock edges checked against their enables, %0d in the idle window",
+             gate_edges, gate_idle_edges);
     $display("probes: first stage resolved to the old level %0d and the new %0d times; %0d edges in reset, %0d engine results taken by a slice in reset",
              resolved_old, resolved_new, reset_edges, result_in_reset);
     if (tb_vpu_cluster.test_name == "latency")
@@ -192,3 +233,41 @@ module vpu_probes;
 endmodule
 
 bind tb_vpu_cluster vpu_probes probes ();
+
+// every clock gate opens at an edge exactly when its enable was high before it, and never in
+// the idle run's window
+module vpu_gate_probe (
+  input logic clk,
+  input logic enable,
+  input logic test_enable,
+  input logic gclk
+);
+
+  int idle_edges = 0;
+
+  always @(posedge clk) begin
+    logic expected;
+    expected = enable | test_enable;
+    #1ps;
+    if (!$isunknown(expected)) begin
+      tb_vpu_cluster.probes.gate_edges++;
+      if (gclk !== expected)
+        tb_vpu_cluster.probes.fail($sformatf("clock gate %m %s at an edge where its enable was %b",
+                                             expected ? "closed" : "open", expected));
+    end
+  end
+
+  always @(posedge gclk) begin
+    if (tb_vpu_cluster.idle_window) begin
+      idle_edges++;
+      tb_vpu_cluster.probes.gate_idle_edges++;
+    end
+  end
+
+  always @(negedge tb_vpu_cluster.idle_window) begin
+    if (idle_edges > 0) tb_vpu_cluster.probes.fail($sformatf("clock gate %m open at %0d edges of the idle window", idle_edges));
+  end
+
+endmodule
+
+bind clock_gate vpu_gate_probe gate_probe (.*);
