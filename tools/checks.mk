@@ -6,7 +6,7 @@ CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
 simulate = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(1)/cache
 
 .PHONY: check-fourstate check-fourstate-selftest check-scan-engine check-scan-cluster check-scan-selftest \
-	check-probes check-probes-selftest
+	check-probes check-probes-selftest check-lanes check-lanes-selftest
 
 # four-state reset check: the cluster RTL from unknown state and from random state, and the
 # stitched engine netlist
@@ -134,8 +134,12 @@ PROBE_SEEDS ?= 1 2 3
 probe_bench = models/fakeregfile_64x64.v models/fakeram_256x64.v tb/vpu_ref_pkg.sv tb/vpu_tb_pkg.sv \
 	tb/vpu_core_agent.sv tb/axi_manager.sv tb/ring_master.sv tb/tb_vpu_cluster.sv tests/probes/vpu_probes.sv
 
+# The bench sets no timescale of its own, as the sign-off gives it 1ns/1ps. Without this one
+# the 1.111 ns clock ran at 2 ns and every 1 ps delay of the probes was zero.
+bench_timescale = --timescale 1ns/1ps
+
 # $(call probe_run,RUN_DIR,RTL_DIR,TEST,SEED)
-probe_run = mkdir -p $(1) && $(call simulate,$(1)) $(2)/*.v \
+probe_run = mkdir -p $(1) && $(call simulate,$(1)) $(bench_timescale) $(2)/*.v \
 	$(probe_bench) --top tb_vpu_cluster --seed $(4) +test=$(3) +seed=$(4) +period_ns=1.111 > $(1)/$(3).$(4).log 2>&1; \
 	status=$$?; if [ $$status -eq 0 ] && tail -n 20 $(1)/$(3).$(4).log | grep -q '^BENCH PASS' && \
 		! grep -Eq '%Error|Assertion failed' $(1)/$(3).$(4).log; then echo "pass $(3) seed $(4)"; \
@@ -149,24 +153,78 @@ check-probes:
 	grep -h '^probes:\|^bank writes' $(CHECKS_DIR)/probes/*.1.log | sort -u | head -8; \
 	if [ $$failed -eq 0 ]; then echo "probes: PASS"; else echo "probes: FAIL"; exit 1; fi
 
-# Each patched copy must fail its test with its own message: a scalar result that no longer
-# waits for the stores, and issue slices whose ready stays high into their logic's reset.
-probe_bugs := store_fence_removed:store_fence:stores.are.not.in.the.banks \
-	slice_block_removed:core_reset:accepted.at.the.pins.while
+# Each patched copy must fail its test and seed with its own message: a scalar result that no
+# longer waits for the stores, issue slices whose ready stays high into their logic's reset,
+# every clock gate held open, bank gates open without an access, and engine root gates open
+# whenever the engine is out of reset. The slice case runs at seed 3, because at seed 1 no
+# engine is ready at the edge where the top's logic enters reset, so only the bench's own
+# ready check fails there.
+probe_bugs := store_fence_removed:store_fence:1:stores.are.not.in.the.banks \
+	slice_block_removed:core_reset:3:accepted.at.the.pins.while \
+	clock_gate_open:idle:1:open.at.an.edge.where.its.enable.was.0 \
+	bank_gate_open:idle:1:L1.bank.[0-9]+.clock.open \
+	root_gate_inverted_reset:idle:1:root.clock.open.at.an.edge.after.which.the.engine.is.idle
 probe_copy := $(CHECKS_DIR)/probes_selftest
 
 check-probes-selftest:
 	@failed=0; \
 	for entry in $(probe_bugs); do \
-		bug=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; expected=$${rest#*:}; copy=$(probe_copy)/$$bug; \
+		bug=$${entry%%:*}; rest=$${entry#*:}; test=$${rest%%:*}; rest=$${rest#*:}; seed=$${rest%%:*}; \
+		expected=$${rest#*:}; copy=$(probe_copy)/$$bug; \
 		rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && \
 		patch -s -p1 -d $$copy < tests/probes/$$bug.patch || { echo "$$bug: the patch does not apply"; failed=1; continue; }; \
-		if ( $(call probe_run,$$copy,$$copy/rtl,$$test,1) ) > $$copy/check.log 2>&1; then \
+		if ( $(call probe_run,$$copy,$$copy/rtl,$$test,$$seed) ) > $$copy/check.log 2>&1; then \
 			echo "$$bug: the probes passed the RTL with tests/probes/$$bug.patch applied"; failed=1; \
-		elif grep -Eq "$$expected" $$copy/$$test.1.log; then \
-			echo "$$bug: caught: $$(grep -Eh "$$expected" $$copy/$$test.1.log | head -1)"; \
+		elif grep -Eq "$$expected" $$copy/$$test.$$seed.log; then \
+			echo "$$bug: caught: $$(grep -Eh "$$expected" $$copy/$$test.$$seed.log | head -1)"; \
 		else \
 			tail -5 $$copy/check.log; echo "$$bug: the probes failed, but without '$$expected'"; failed=1; \
 		fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "probes self-test: PASS"; else echo "probes self-test: FAIL"; exit 1; fi
+
+# sustained workload at each lane count, the engines' LANES set from a bench wrapper
+LANES_COUNTS ?= 2 3 4
+LANES_MIN_PCT ?= 85
+lanes_bench = $(filter-out tests/probes/vpu_probes.sv,$(probe_bench)) tb/tb_lanes.sv
+
+# $(call lanes_run,RUN_DIR,RTL_DIR,LANES,MIN_PCT)
+lanes_run = mkdir -p $(1) && $(call simulate,$(1)) $(bench_timescale) $(2)/*.v $(lanes_bench) --top tb_lanes -GLANES=$(3) \
+	+test=workload +seed=1 +period_ns=1.111 > $(1)/lanes$(3).log 2>&1; status=$$?; log=$(1)/lanes$(3).log; \
+	figure() { sed -n "s/^FIGURE $$1 //p" $$log | tail -1; }; \
+	result="$$(figure workload_cycles) cycles, $$(figure mxfp8_sustained_pct)% of peak, $$(figure workload_products_per_engine_cycle) products per engine and cycle"; \
+	[ -n "$$(figure workload_cycles)" ] || result="no workload figures"; \
+	if [ $$status -ne 0 ] || ! tail -n 20 $$log | grep -q '^BENCH PASS'; then \
+		echo "FAIL lanes $(3): the workload run did not pass ($$result): $$(grep -m1 -E '^ERROR|BENCH FAIL|watchdog' $$log)"; false; \
+	elif [ -z "$$(figure mxfp8_sustained_pct)" ]; then echo "FAIL lanes $(3): no figure in $$log"; false; \
+	elif awk -v pct="$$(figure mxfp8_sustained_pct)" -v min=$(4) 'BEGIN { exit !(pct >= min) }'; then \
+		echo "pass lanes $(3): $$result"; \
+	else echo "FAIL lanes $(3): below $(4)%: $$result"; false; fi
+
+check-lanes:
+	@failed=0; \
+	for lanes in $(LANES_COUNTS); do \
+		( $(call lanes_run,$(CHECKS_DIR)/lanes,rtl,$$lanes,$(LANES_MIN_PCT)) ) || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "lanes: PASS"; else echo "lanes: FAIL"; exit 1; fi
+
+# Each patched copy must fail at two lanes with its own message: issue held to every other
+# cycle halves the rate, and a result that never leaves stops the run.
+lanes_bugs := issue_every_other_cycle:below.85 result_withheld:did.not.pass
+lanes_copy := $(CHECKS_DIR)/lanes_selftest
+
+check-lanes-selftest:
+	@failed=0; \
+	for entry in $(lanes_bugs); do \
+		bug=$${entry%%:*}; expected=$${entry#*:}; copy=$(lanes_copy)/$$bug; \
+		rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && \
+		patch -s -p1 -d $$copy < tests/cases/lanes_bad/$$bug.patch || { echo "$$bug: the patch does not apply"; failed=1; continue; }; \
+		if ( $(call lanes_run,$$copy,$$copy/rtl,2,$(LANES_MIN_PCT)) ) > $$copy/check.log 2>&1; then \
+			echo "$$bug: the check passed the RTL with tests/cases/lanes_bad/$$bug.patch applied"; failed=1; \
+		elif grep -Eq "$$expected" $$copy/check.log; then \
+			echo "$$bug: caught: $$(grep -Eh "$$expected" $$copy/check.log | head -1)"; \
+		else \
+			cat $$copy/check.log; echo "$$bug: the check failed, but without '$$expected'"; failed=1; \
+		fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "lanes self-test: PASS"; else echo "lanes self-test: FAIL"; exit 1; fi
