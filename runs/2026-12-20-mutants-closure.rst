@@ -1,5 +1,5 @@
 Mutant survivors at the top level, closure
-=======================================
+==========================================
 
 The top's mutant draw on the frozen RTL was run again on commit 9aababc with the testbench
 as committed (``signoff run signoff/vpu_cluster.toml --only mutants -j 4``, run folder
