@@ -165,9 +165,9 @@ build/engine/equiv.txt: build/engine/4_place.odb $(RTL_FILES) flow/cells/clock_g
 equiv-engine: build/engine/equiv.txt
 
 # floorplan and scan targets of the placed engine
-# on the placed and stitched engine before repair, where the outline was sized
+# utilization after the scan swap, where the outline was sized
 check-floorplan-engine: build/engine/4_place.odb
-	LEVEL=engine FLOORPLAN_DEF=build/engine/4_place_unrepaired.def MACRO_LEFS="$(engine_macro_lefs)" \
+	LEVEL=engine FLOORPLAN_DEF=build/engine/4_place.def UTILIZATION_DEF=build/engine/3_scan.def MACRO_LEFS="$(engine_macro_lefs)" \
 	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 check-floorplan-selftest:

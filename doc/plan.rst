@@ -442,3 +442,13 @@ port. The top was planned with 12 chains, but its first synthesis gave 4,527 fli
 
 The static IR-drop limit of 3% per rail is shared as 1% in the engine and 2% at the top. The
 macros count as 1.5 mW per ``fakeregfile_64x64`` and 3 mW per ``fakeram_256x64``.
+
+Idle power is limited for the whole cluster, because the chip parks whole clusters. With the
+clocks running and nothing issued, the standard-cell power of the top and the four engines
+together, clock trees included, must be at most 15% of their standard-cell power under the
+sustained workload. Idle is the 2,000-cycle window of the testbench's ``idle`` run, and the
+workload is the measured window of its ``workload`` run. Both figures are taken at TT on the
+routed netlists of both levels with the parasitics of each level, with the switching activity
+of the RTL testbench mapped onto them by register, clock gate, macro and port names. The
+register and L1 macros are left out of both figures. Each level's own ratio is recorded
+beside the cluster's, and no limit applies to it.

@@ -122,8 +122,42 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+# The engine's outline was sized for 52% after the scan swap, before placement and its
+# repairs: that stage's DEF is read for the figure when given.
+set utilization_stage [file tail $def_path]
+if {[info exists ::env(UTILIZATION_DEF)]} {
+    set utilization_stage [file tail $::env(UTILIZATION_DEF)]
+    if {[catch {open $::env(UTILIZATION_DEF)} stage_def]} {
+        result 0 utilization "$::env(UTILIZATION_DEF) can't be read"
+        set stage_def ""
+    }
+    if {$stage_def ne ""} {
+        set stage_text [read $stage_def]
+        close $stage_def
+        set start [string first "\nCOMPONENTS " $stage_text]
+        set finish [string first "\nEND COMPONENTS" $stage_text]
+        if {$start < 0 || $finish < 0} {
+            error "$::env(UTILIZATION_DEF) has no COMPONENTS section"
+        }
+        set stage_area 0.0
+        set counted 0
+        foreach {match name master_name} [regexp -all -inline -line {^\s*-\s+(\S+)\s+(\S+)} [string range $stage_text $start $finish]] {
+            set master [[ord::get_db] findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "$::env(UTILIZATION_DEF): no LEF for $master_name of $name"
+            }
+            set stage_area [expr {$stage_area + double([$master getWidth]) * [$master getHeight]}]
+            incr counted
+        }
+        if {$counted == 0} {
+            error "$::env(UTILIZATION_DEF) lists no component"
+        }
+        set utilization [expr {100.0 * $stage_area / $core_area}]
+    }
+}
 if {$level eq "engine"} {
-    result [expr {abs($utilization - 52.0) <= 1.0}] utilization [format "%.1f%% of the core, 52%% within 1 point" $utilization]
+    result [expr {abs($utilization - 52.0) <= 1.0}] utilization [format "%.1f%% of the core at %s, 52%% within 1 point" $utilization $utilization_stage]
 } else {
     puts [format "NOTE utilization: %.1f%% of the core; the top has no utilization target" $utilization]
 }

@@ -13,7 +13,7 @@ if ! OUT_DIR="$out" openroad -exit -no_init tests/cases/floorplan_bad/make_def.t
     exit 1
 fi
 
-LEVEL=engine FLOORPLAN_DEF="$out/bad_engine.def" VT_FLAVOURS=R \
+LEVEL=engine FLOORPLAN_DEF="$out/bad_engine.def" UTILIZATION_DEF="$out/bad_engine.def" VT_FLAVOURS=R \
     openroad -exit -no_init scripts/check_floorplan.tcl > "$out/check.log" 2>&1
 status=$?
 

@@ -10,6 +10,8 @@ import re
 import sys
 
 LEVELS = {"engine": "vpu_engine", "cluster": "vpu_cluster"}
+VIEWS = ("cluster/views/vpu_cluster.v", "cluster/views/vpu_cluster.spef", "engine/views/vpu_engine.v",
+         "engine/views/vpu_engine.spef")
 
 
 class Unreadable(Exception):
@@ -113,14 +115,16 @@ class Table:
         self.rows = []
 
     def add(self, target, limit, judge):
-        """judge returns (measured text, source, ok) or raises Unreadable."""
+        """judge returns (measured text, source, ok) or raises Unreadable; ok is None for a
+        figure that is recorded but not judged."""
         try:
             measured, source, ok = judge()
         except Unreadable as error:
             measured, source, ok = "can't be measured", str(error), False
         except (KeyError, ValueError, ZeroDivisionError, IndexError) as error:
             measured, source, ok = "can't be measured", f"{type(error).__name__}: {error}", False
-        self.rows.append((target, limit, measured, source, "PASS" if ok else "FAIL"))
+        result = "recorded" if ok is None else "PASS" if ok else "FAIL"
+        self.rows.append((target, limit, measured, source, result))
 
     def print(self):
         headings = ("target", "limit", "measured", "source", "result")
@@ -130,7 +134,8 @@ class Table:
         for row in self.rows:
             print(line.format(*row))
         failed = sum(row[4] == "FAIL" for row in self.rows)
-        print(f"targets: {len(self.rows) - failed} passed, {failed} failed")
+        passed = sum(row[4] == "PASS" for row in self.rows)
+        print(f"targets: {passed} passed, {failed} failed")
         return failed
 
 
@@ -162,44 +167,82 @@ def main():
             return f"{share:.1f}% of {len(cells)} cells", design.path, share <= 32.0
         table.add(f"SLVT share, {level}", "at most 32%", slvt)
 
-    # idle power against the workload's
-    for level in LEVELS:
-        def idle(level=level):
-            path, report = report_of(level)
-            workload = figure(report, path, "power_mw") - figure(report, path, "macro_power_mw")
-            idle_path = pathlib.Path(arguments.owncheck) / f"idle_power_{level}.txt"
-            values = dict(line.split(None, 1) for line in read_text(idle_path).splitlines() if line.strip())
-            if values.get("def_sha256") != sha256(str(build / level / "final.def")):
-                raise Unreadable(f"{idle_path} was made from another {build / level / 'final.def'}")
+    # idle power of the cluster against the workload's, and each level's share recorded beside it
+    def idle_figures():
+        path = pathlib.Path(arguments.owncheck) / "idle_power.txt"
+        values = {}
+        hashes = {}
+        for number, line in enumerate(read_text(path).splitlines(), 1):
+            fields = line.split()
+            if len(fields) == 3 and fields[0] == "sha256":
+                hashes[fields[1]] = fields[2]
+            elif len(fields) >= 2:
+                values[fields[0]] = " ".join(fields[1:])
+            elif line.strip():
+                raise Unreadable(f"{path}:{number}: can't read '{line[:60]}'")
+        for view in VIEWS:
+            view_path = str(build / view)
+            if view_path not in hashes:
+                raise Unreadable(f"{path} records no hash of {view_path}")
+            if not os.path.exists(view_path) or hashes[view_path] != sha256(view_path):
+                raise Unreadable(f"{path} was made from another {view_path}")
+        if values.get("corner") != "TT":
+            raise Unreadable(f"{path} names no TT corner")
+        return path, values
+
+    def idle_share(part):
+        path, values = idle_figures()
+        figures = {}
+        for window in ("idle", "workload"):
+            key = f"{window}_{part}_mw"
             try:
-                idle_mw = float(values["standard_cell_power_mw"])
+                figures[window] = float(values[key])
             except (KeyError, ValueError):
-                raise Unreadable(f"{idle_path} has no standard_cell_power_mw")
-            share = 100.0 * idle_mw / workload
-            return (f"{share:.1f}% ({idle_mw:.3f} of {workload:.3f} mW)", f"{idle_path}; {path} power_mw - macro_power_mw",
-                    share <= 15.0)
-        table.add(f"idle standard-cell power, {level}", "at most 15% of the workload's", idle)
+                raise Unreadable(f"{path} has no {key}")
+        share = 100.0 * figures["idle"] / figures["workload"]
+        return share, f"{share:.1f}% ({figures['idle']:.3f} of {figures['workload']:.3f} mW)", str(path)
+
+    def idle_cluster():
+        share, measured, source = idle_share("standard")
+        return measured, source, share <= 15.0
+    table.add("idle standard-cell power, cluster", "at most 15% of the workload's", idle_cluster)
+    for part, name in (("top", "top alone"), ("engines", "four engines")):
+        def idle_level(part=part):
+            _, measured, source = idle_share(part)
+            return measured, source, None
+        table.add(f"idle standard-cell power, {name}", "none", idle_level)
 
     # outline
+    # The outline was sized for 52% after the scan swap, before placement and its repairs,
+    # which is judged; the other stages are reported beside it.
     def utilization():
-        design = Def(str(build / "engine" / "1_floorplan.def"))
         sizes = lef_sizes([str(lef / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
                           + [str(lef / "fakeregfile_64x64.lef")])
-        area = 0.0
-        for name, master, _ in design.components:
-            if master not in sizes:
-                raise Unreadable(f"{design.path}: no LEF size for {master} of {name}")
-            area += sizes[master][0] * sizes[master][1]
-        if not design.rows:
-            raise Unreadable(f"{design.path} has no rows")
-        x0 = min(row[0] for row in design.rows)
-        x1 = max(row[2] for row in design.rows)
-        heights = sorted(row[1] for row in design.rows)
-        row_height = heights[1] - heights[0]
-        core = (x1 - x0) * (heights[-1] + row_height - heights[0])
-        share = 100.0 * area / core
-        return f"{share:.1f}% of the core", design.path, abs(share - 52.0) <= 3.0
-    table.add("utilization at RTL freeze, engine", "52% within 3 points", utilization)
+
+        def share(stage):
+            design = Def(str(build / "engine" / f"{stage}.def"))
+            area = 0.0
+            for name, master, _ in design.components:
+                if master not in sizes:
+                    raise Unreadable(f"{design.path}: no LEF size for {master} of {name}")
+                if master.startswith("FILLER"):
+                    continue
+                area += sizes[master][0] * sizes[master][1]
+            if not design.rows:
+                raise Unreadable(f"{design.path} has no rows")
+            x0 = min(row[0] for row in design.rows)
+            x1 = max(row[2] for row in design.rows)
+            heights = sorted(row[1] for row in design.rows)
+            row_height = heights[1] - heights[0]
+            core = (x1 - x0) * (heights[-1] + row_height - heights[0])
+            return 100.0 * area / core
+
+        stages = ["1_floorplan", "3_scan", "4_place_unrepaired", "4_place", "5_cts", "6_route", "7_final"]
+        figures = {stage: share(stage) for stage in stages}
+        judged = figures["3_scan"]
+        text = f"{judged:.1f}% after the scan swap; " + ", ".join(f"{stage} {figures[stage]:.1f}%" for stage in stages)
+        return text, str(build / "engine" / "3_scan.def"), abs(judged - 52.0) <= 1.0
+    table.add("utilization at RTL freeze, engine", "52% within 1 point", utilization)
 
     def engine_aspect():
         design = final_def("engine")

@@ -6,7 +6,7 @@ OWNCHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 OWNCHECK_LIB_DIR = $(OWNCHECK_PLATFORM)/lib/NLDM
 
 .PHONY: check-rules-engine check-rules-cluster check-rules-selftest check-flat-timing check-flat-timing-selftest \
-	check-targets check-targets-selftest idle-power-engine idle-power-cluster
+	check-targets check-targets-selftest
 
 # yield rules on the routed databases, read as DEF with the LEFs they were built with
 rules_macro_lefs_engine = $(OWNCHECK_PLATFORM)/lef/fakeregfile_64x64.lef
@@ -83,47 +83,57 @@ check-flat-timing-selftest:
 	$(call flat_case,missing_spef,--period-ps 2000,TOP_SPEF=$(flat_cases)/missing_spef/absent.spef,fail,FAIL flat timing func SS: .*absent.spef can.t be read); \
 	if [ $$missed -eq 0 ]; then echo "flat timing self-test: PASS"; else echo "flat timing self-test: FAIL"; exit 1; fi
 
-# idle power of each level: the clock gates' states come from the idle run of the RTL testbench,
-# the power from the routed layout at the typical corner with the sign-off run's parasitics
-idle_sources = $(shell python3 -c "import json; d = json.load(open('designs/vpu_cluster.json')); print(' '.join(d['files'] + d['bench']['files']))") \
-	scripts/gate_monitor.sv
-idle_run := $(OWNCHECK_DIR)/idle_run
-idle_scope_engine = --scope tb_vpu_cluster.dut.u_engine0
-idle_scope_cluster = --scope tb_vpu_cluster.dut --exclude u_engine0,u_engine1,u_engine2,u_engine3
-idle_lefs_engine = $(OWNCHECK_PLATFORM)/lef/fakeregfile_64x64.lef
-idle_lefs_cluster = $(OWNCHECK_PLATFORM)/lef/fakeram_256x64.lef build/engine/views/vpu_engine.lef
-idle_libs_engine = $(OWNCHECK_LIB_DIR)/fakeregfile_64x64.lib
-idle_libs_cluster = $(OWNCHECK_LIB_DIR)/fakeram_256x64.lib
+# idle power of the cluster: both levels' routed netlists and parasitics at the typical corner,
+# with the activity of the idle and workload windows of the RTL testbench mapped onto them
+activity_sources = $(shell python3 -c "import json; d = json.load(open('designs/vpu_cluster.json')); print(' '.join(d['files'] + d['bench']['files']))")
+activity_run := $(OWNCHECK_DIR)/activity
+power_activity := $(activity_run)/idle.tcl $(activity_run)/workload.tcl
+power_macros := fakeram_256x64 fakeregfile_64x64
+power_macro_libs := $(foreach macro,$(power_macros),$(OWNCHECK_DIR)/power_libs/$(macro).lib)
+power_libs = $(filter-out $(foreach macro,$(power_macros),%/$(macro).lib),$(call flat_libs,TT)) $(power_macro_libs)
 
-$(idle_run)/sim.log: $(idle_sources)
-	mkdir -p $(idle_run)
-	$(call simulate_idle,$(idle_run),$(idle_sources),tb_vpu_cluster,+test=idle) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+# kept, so that a change of the mapping does not run the simulator again
+.SECONDARY: $(activity_run)/idle.log $(activity_run)/workload.log
+
+$(activity_run)/%.log: $(activity_sources)
+	mkdir -p $(activity_run)
+	$(call simulate_idle,$(activity_run),$(activity_sources),tb_vpu_cluster,+test=$* $(call activity_dump,$(activity_run)/$*.vcd)) \
+		> $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
 
-# $(call idle_power,LEVEL)
-idle_power = rm -f $(OWNCHECK_DIR)/idle_power_$(1).txt && \
-	python3 scripts/idle_gates.py --log $(idle_run)/sim.log $(idle_scope_$(1)) --out $(OWNCHECK_DIR)/idle_gates_$(1).tcl && \
-	LEVEL=$(1) IDLE_DEF=build/$(1)/final.def IDLE_SPEF=build/signoff/vpu_$(1)/parasitics/TT.spef \
-	IDLE_GATES=$(OWNCHECK_DIR)/idle_gates_$(1).tcl IDLE_SDC=constraints/vpu_$(1).func.sdc IDLE_OUT=$(OWNCHECK_DIR)/idle_power_$(1).txt \
-	IDLE_LEFS="$(OWNCHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L,$(OWNCHECK_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(idle_lefs_$(1))" \
-	IDLE_LIBS="$(call flat_libs,TT) $(idle_libs_$(1))" \
-	openroad -exit -no_init -threads $(OWNCHECK_THREADS) scripts/idle_power.tcl > $(OWNCHECK_DIR)/idle_power_$(1).log 2>&1; \
-	grep -E '^(PASS|FAIL) idle power|^Error' $(OWNCHECK_DIR)/idle_power_$(1).log; test -s $(OWNCHECK_DIR)/idle_power_$(1).txt
+# The views are no prerequisites, so that this check never starts a layout run. The power
+# analysis stops where an activity file is older than a netlist it was mapped onto.
+$(activity_run)/%.tcl: $(activity_run)/%.log scripts/window_activity.py build/cluster/registers.txt build/engine/registers.txt
+	python3 scripts/window_activity.py --vcd $(activity_run)/$*.vcd --log $< --test $* \
+		--top-registers build/cluster/registers.txt --engine-registers build/engine/registers.txt \
+		--top-netlist build/cluster/views/vpu_cluster.v --engine-netlist build/engine/views/vpu_engine.v --out $@
 
-idle-power-engine: $(idle_run)/sim.log
-	@$(call idle_power,engine)
+# macro views without their clock-to-output arcs, for the power analysis alone
+$(OWNCHECK_DIR)/power_libs/%.lib: $(OWNCHECK_LIB_DIR)/%.lib scripts/power_macro_lib.py
+	mkdir -p $(@D)
+	python3 scripts/power_macro_lib.py $< $@
 
-idle-power-cluster: $(idle_run)/sim.log
-	@$(call idle_power,cluster)
+idle_power = rm -f $(OWNCHECK_DIR)/idle_power.txt && \
+	POWER_TOP=vpu_cluster POWER_BLOCK=vpu_engine POWER_INSTANCES="u_engine0 u_engine1 u_engine2 u_engine3" \
+	TOP_NETLIST=build/cluster/views/vpu_cluster.v TOP_SPEF=build/cluster/views/vpu_cluster.spef TOP_DEF=build/cluster/final.def \
+	BLOCK_NETLIST=build/engine/views/vpu_engine.v BLOCK_SPEF=build/engine/views/vpu_engine.spef BLOCK_DEF=build/engine/final.def \
+	POWER_SDC=constraints/vpu_cluster.func.sdc POWER_LIBS="$(power_libs)" POWER_ACTIVITY="$(power_activity)" \
+	POWER_OUT=$(OWNCHECK_DIR)/idle_power.txt \
+	sta -no_splash -exit -threads $(OWNCHECK_THREADS) scripts/idle_power.tcl > $(OWNCHECK_DIR)/idle_power.log 2>&1; \
+	grep -E '^(PASS|FAIL) idle power|^Error' $(OWNCHECK_DIR)/idle_power.log; test -s $(OWNCHECK_DIR)/idle_power.txt
+
+.PHONY: idle-power
+idle-power: $(power_activity) $(power_macro_libs)
+	@$(idle_power)
 
 # targets that the sign-off command does not measure; a failed idle analysis leaves its row
 # without a figure, which fails
-check-targets: $(idle_run)/sim.log
-	-@$(call idle_power,engine)
-	-@$(call idle_power,cluster)
+check-targets: $(power_activity) $(power_macro_libs)
+	-@$(idle_power)
 	python3 scripts/check_targets.py --build build --signoff build/signoff --owncheck $(OWNCHECK_DIR) --platform $(OWNCHECK_PLATFORM)
 
-# A build tree that misses every target but the top's drop must fail each of those rows.
+# A build tree that misses every target but the top's drop must fail each of those rows, the
+# top's own idle figure among them, and still record the engines' figure.
 targets_cases := $(OWNCHECK_DIR)/targets_bad
 check-targets-selftest:
 	@rm -rf $(targets_cases) && python3 tests/cases/targets_bad/make_cases.py --out $(targets_cases) && \
@@ -131,7 +141,9 @@ check-targets-selftest:
 		--platform $(OWNCHECK_PLATFORM) > check.log 2>&1; then \
 		echo "targets self-test: FAIL: the check passed a bad build"; exit 1; fi; \
 	grep -E 'FAIL$$' check.log | cut -c1-40 | sed 's/^/FAIL row: /'; \
-	if grep -q '^targets: 1 passed, 16 failed$$' check.log && grep -Eq '^static IR drop, cluster .*PASS$$' check.log; then \
+	if grep -q '^targets: 1 passed, 16 failed$$' check.log && grep -Eq '^static IR drop, cluster .*PASS$$' check.log && \
+		grep -Eq '^idle standard-cell power, cluster .*60\.0% .*FAIL$$' check.log && \
+		grep -Eq '^idle standard-cell power, four engines .*recorded$$' check.log; then \
 		echo "targets self-test: PASS"; else tail -3 check.log; echo "targets self-test: FAIL"; exit 1; fi
 
 # The top's deck takes only the top's own black boxes as their LEF pins, so the engine's

@@ -60,7 +60,7 @@ lane_mutants() {
 lane_flow() {
     step flow 1200 make ci-flow THREADS="$THREADS" || return
     step flow-bad-cases 600 make ci-flow-selftest THREADS="$THREADS"
-    step floorplan 300 env LEVEL=engine FLOORPLAN_DEF=build/engine/4_place_unrepaired.def openroad -exit -no_init -threads "$THREADS" scripts/check_floorplan.tcl
+    step floorplan 300 env LEVEL=engine FLOORPLAN_DEF=build/engine/4_place.def UTILIZATION_DEF=build/engine/3_scan.def openroad -exit -no_init -threads "$THREADS" scripts/check_floorplan.tcl
     step engine-early-def 600 make early-engine THREADS="$THREADS"
     step engine-early 600 signoff run signoff/vpu_engine.toml --early build/engine/early.def -j "$THREADS" --out build/signoff/ci-engine-early
     step equivalence 900 make "${EQUIVALENCE_TARGET:-equiv-engine}" THREADS="$THREADS"

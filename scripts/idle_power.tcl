@@ -1,102 +1,226 @@
-set level $::env(LEVEL)
-set top [dict get {engine vpu_engine cluster vpu_cluster} $level]
-set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
-set def_path $::env(IDLE_DEF)
-set spef_path $::env(IDLE_SPEF)
-set gates_path $::env(IDLE_GATES)
-set sdc_path $::env(IDLE_SDC)
-set out_path $::env(IDLE_OUT)
+set top $::env(POWER_TOP)
+set block_name $::env(POWER_BLOCK)
+set block_instances $::env(POWER_INSTANCES)
+set top_netlist $::env(TOP_NETLIST)
+set top_spef $::env(TOP_SPEF)
+set block_netlist $::env(BLOCK_NETLIST)
+set block_spef $::env(BLOCK_SPEF)
+set sdc $::env(POWER_SDC)
+set libraries $::env(POWER_LIBS)
+set activity_files $::env(POWER_ACTIVITY)
+set out_path $::env(POWER_OUT)
 
 proc stop {reason} {
-    puts "FAIL idle power $::level: $reason"
+    puts "FAIL idle power: $reason"
     exit 1
 }
-foreach path [concat $def_path $spef_path $gates_path $sdc_path $::env(IDLE_LEFS) $::env(IDLE_LIBS)] {
+
+# inputs
+if {![llength $libraries]} {
+    stop "no Liberty file for the typical corner"
+}
+foreach path [concat $top_netlist $top_spef $block_netlist $block_spef $sdc $libraries $activity_files] {
     if {![file readable $path]} {
         stop "$path can't be read"
     }
 }
 
-foreach lef $::env(IDLE_LEFS) {
-    read_lef $lef
-}
-read_def $def_path
-foreach lib $::env(IDLE_LIBS) {
-    read_liberty $lib
-}
-read_spef $spef_path
-read_sdc $sdc_path
-set_propagated_clock [all_clocks]
-source $gates_path
-
-# Nothing is issued in the idle window, so no data net toggles there and only the clocks run.
-# A gate that stayed closed through the window stops its clock: its arc from the clock to the
-# gated clock is disabled, so the nets below it keep the zero activity of data nets.
-# The timer takes no lower activity on a clock net, so a gate open for part of the window
-# is counted as open all through it.
-set_power_activity -global -activity 0.0 -duty 0.5
-set_power_activity -input -activity 0.0 -duty 0.5
-set block [ord::get_db_block]
-set listed {}
-set closed 0
-set partly_open 0
-foreach entry $idle_gates {
-    lassign $entry name share
-    # the DEF keeps the escapes of bus brackets in instance names
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    if {$inst eq "NULL"} {
-        stop "the clock gate $name of the idle run is not in $def_path"
-    }
-    lappend listed [$inst getName]
-    set cell [get_cells -quiet [$inst getName]]
-    if {[llength $cell] != 1} {
-        set cell [get_cells -quiet [string map {[ \\[ ] \\]} [$inst getName]]]
-    }
-    if {[llength $cell] != 1} {
-        stop "can't find the clock gate $name in the timer"
-    }
-    if {$share == 0.0} {
-        set_disable_timing -from CLK -to GCLK $cell
-        incr closed
-    } elseif {$share < 1.0} {
-        incr partly_open
+# views older than their level's routed DEF belong to an earlier layout, and an activity file
+# older than a netlist was mapped onto an earlier one
+foreach {view layout} [list $top_netlist TOP_DEF $top_spef TOP_DEF $block_netlist BLOCK_DEF $block_spef BLOCK_DEF] {
+    if {[info exists ::env($layout)] && [file exists $::env($layout)] && [file mtime $view] < [file mtime $::env($layout)]} {
+        stop "$view is older than $::env($layout), so it does not show the current layout"
     }
 }
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $listed} {
-        stop "the clock gate [$inst getName] has no state from the idle run"
+foreach path $activity_files {
+    foreach netlist [list $top_netlist $block_netlist] {
+        if {[file mtime $path] < [file mtime $netlist]} {
+            stop "$path is older than $netlist; remove it to map the activity again"
+        }
     }
 }
 
-# totals by group
+foreach library $libraries {
+    read_liberty $library
+}
+read_verilog $block_netlist
+read_verilog $top_netlist
+if {![link_design $top]} {
+    stop "$top does not link"
+}
+foreach instance $block_instances {
+    set found [get_cells -quiet $instance]
+    if {[llength $found] != 1 || [get_property $found ref_name] ne $block_name} {
+        stop "$instance is not an instance of $block_name in $top_netlist"
+    }
+}
+
+# parasitics of the top, then of each engine copy
+if {[catch {read_spef $top_spef} message]} {
+    stop "$top_spef: $message"
+}
+foreach instance $block_instances {
+    if {[catch {read_spef -path $instance $block_spef} message]} {
+        stop "$block_spef for $instance: $message"
+    }
+}
 sta::redirect_string_begin
-report_power -digits 6
-set text [sta::redirect_string_end]
-puts $text
-set groups {}
-foreach line [split $text \n] {
-    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
-        dict set groups [string tolower $group] $total
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    stop "can't read the annotation report: [string range $annotation 0 200]"
+}
+puts "drivers without parasitics: $unannotated"
+
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} {
+    stop "$sdc: $message"
+}
+set_propagated_clock [all_clocks]
+
+# register macros of the engines, left out of the figures with the L1 banks
+set engine_macros {}
+foreach instance $block_instances {
+    foreach cell [get_cells $instance/*] {
+        if {[string match fake* [get_property $cell ref_name]]} {
+            lappend engine_macros $cell
+        }
     }
 }
-foreach group {sequential combinational clock macro total} {
-    if {![dict exists $groups $group] || ![string is double -strict [dict get $groups $group]]} {
-        stop "can't read the $group power from report_power: [string range $text 0 300]"
+if {![llength $engine_macros]} {
+    stop "no register macro found in $block_instances"
+}
+
+proc power_of {cells} {
+    sta::redirect_string_begin
+    report_power -instances $cells -digits 9
+    set text [sta::redirect_string_end]
+    set total 0.0
+    set count 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage power name]
+            && [string is double -strict $power]} {
+            set total [expr {$total + $power}]
+            incr count
+        }
+    }
+    if {$count != [llength $cells]} {
+        stop "report_power gives $count of [llength $cells] instances: [string range $text 0 300]"
+    }
+    return $total
+}
+
+proc find_pin {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+        stop "the pin $name of the activity file is not in the netlist"
+    }
+    return $pin
+}
+
+# Each window annotates the same pins, so none keeps the activity of the window before it.
+set results {}
+set annotated {}
+foreach path $activity_files {
+    source $path
+    lassign $activity_window window start_ns end_ns cycles
+    set names [lsort [lmap entry $activity_pins {lindex $entry 0}]]
+    if {$annotated ne "" && $names ne $annotated} {
+        stop "$path annotates other pins than the window before it"
+    }
+    set annotated $names
+    foreach entry $activity_pins {
+        lassign $entry name activity duty
+        set_power_activity -pins [find_pin $name] -activity $activity -duty $duty
+    }
+    foreach entry $activity_ports {
+        lassign $entry name activity duty
+        set port [get_ports -quiet $name]
+        if {[llength $port] != 1} {
+            stop "the port $name of the activity file is not in the netlist"
+        }
+        set_power_activity -input_ports $port -activity $activity -duty $duty
+    }
+
+    # totals by group
+    sta::redirect_string_begin
+    report_power -digits 6
+    set text [sta::redirect_string_end]
+    puts "== $window window, $cycles cycles from $start_ns ns"
+    puts $text
+    set groups {}
+    foreach line [split $text \n] {
+        if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
+            dict set groups [string tolower $group] $total
+        }
+    }
+    foreach group {sequential combinational clock macro total} {
+        if {![dict exists $groups $group] || ![string is double -strict [dict get $groups $group]]} {
+            stop "can't read the $group power from report_power: [string range $text 0 300]"
+        }
+    }
+    set standard [expr {[dict get $groups sequential] + [dict get $groups combinational] + [dict get $groups clock]}]
+
+    # The timer applies an annotation only where its propagation reaches the pin, so every
+    # annotated pin is read back, the gated clocks and the macro outputs among them.
+    set period [sta::time_ui_sta [get_property [get_clocks clk] period]]
+    set constant 0
+    foreach entry $activity_pins {
+        lassign $entry name activity
+        lassign [get_property [find_pin $name] activity] density duty origin
+        if {$origin eq "constant" && $activity == 0.0} {
+            incr constant
+        } elseif {abs($density * $period - $activity) > 0.01 * max($activity, 0.01)} {
+            stop "$name carries [format %.4f [expr {$density * $period}]] transitions a cycle ($origin), not $activity"
+        }
+    }
+    puts "[llength $activity_pins] annotated pins read back, $constant of them constant"
+
+    # the engines' share: their instances less their register macros
+    set engines 0.0
+    foreach instance $block_instances {
+        set engines [expr {$engines + [power_of [get_cells $instance]]}]
+    }
+    set engines [expr {$engines - [power_of $engine_macros]}]
+    dict set results $window [dict create standard $standard engines $engines top [expr {$standard - $engines}] \
+        clock [dict get $groups clock] sequential [dict get $groups sequential] \
+        combinational [dict get $groups combinational] macro [dict get $groups macro] \
+        cycles $cycles window "$start_ns $end_ns" unknown $activity_unknown_bits pins [llength $activity_pins]]
+    puts [format "%s: %.3f mW of standard cells (top %.3f, engines %.3f, clock %.3f), macros %.3f mW left out" \
+        $window [expr {1000.0 * $standard}] [expr {1000.0 * ($standard - $engines)}] [expr {1000.0 * $engines}] \
+        [expr {1000.0 * [dict get $groups clock]}] [expr {1000.0 * [dict get $groups macro]}]]
+}
+
+foreach window {idle workload} {
+    if {![dict exists $results $window]} {
+        stop "no $window window among $activity_files"
     }
 }
-set standard [expr {[dict get $groups sequential] + [dict get $groups combinational] + [dict get $groups clock]}]
-set digest [lindex [exec sha256sum $def_path] 0]
+
 set file [open $out_path w]
-puts $file "def_sha256 $digest"
-puts $file "standard_cell_power_mw [format %.6f [expr {1000.0 * $standard}]]"
-foreach group {clock sequential combinational macro total} {
-    puts $file "${group}_power_mw [format %.6f [expr {1000.0 * [dict get $groups $group]}]]"
+foreach path [list $top_netlist $top_spef $block_netlist $block_spef] {
+    puts $file "sha256 $path [lindex [exec sha256sum $path] 0]"
 }
-puts $file "gates [llength $listed]"
-puts $file "gates_closed $closed"
-puts $file "gates_partly_open $partly_open"
-puts $file "spef $spef_path"
-puts $file "window_ns $idle_window_ns"
+puts $file "corner TT"
+foreach window [dict keys $results] {
+    set result [dict get $results $window]
+    foreach key {standard top engines clock sequential combinational macro} {
+        puts $file "${window}_${key}_mw [format %.6f [expr {1000.0 * [dict get $result $key]}]]"
+    }
+    foreach key {cycles pins unknown} {
+        puts $file "${window}_$key [dict get $result $key]"
+    }
+    puts $file "${window}_window_ns [dict get $result window]"
+}
 close $file
-puts [format "PASS idle power %s: %.3f mW of standard cells (clock %.3f mW), %d gates, %d closed all through the window, %d partly open" \
-    $level [expr {1000.0 * $standard}] [expr {1000.0 * [dict get $groups clock]}] [llength $listed] $closed $partly_open]
+
+set idle [dict get $results idle]
+set workload [dict get $results workload]
+puts [format "PASS idle power: cluster %.3f of %.3f mW (%.1f%%), top %.3f of %.3f mW, engines %.3f of %.3f mW" \
+    [expr {1000.0 * [dict get $idle standard]}] [expr {1000.0 * [dict get $workload standard]}] \
+    [expr {100.0 * [dict get $idle standard] / [dict get $workload standard]}] \
+    [expr {1000.0 * [dict get $idle top]}] [expr {1000.0 * [dict get $workload top]}] \
+    [expr {1000.0 * [dict get $idle engines]}] [expr {1000.0 * [dict get $workload engines]}]]

@@ -14,7 +14,8 @@ set chains [dict create clk [lsort -integer [lmap port [get_ports scan_in*] {
 }]]]
 stitch_scan_chains $chains $build/scan_chains.txt
 
-# placed and stitched, before any repair: the outline was sized for 52% at this point
+# placed and stitched, before the design repair below; the timing-driven placer has already
+# buffered some nets
 write_def $build/4_place_unrepaired.def
 
 # scan enable and the other high fanout nets get their buffer trees here

@@ -1,8 +1,8 @@
 """Writes a build tree in which every target of scripts/check_targets.py is missed or can't be
 read: SLVT cells in the majority, a tall engine, a square top with wide channels, a low
 utilization, a chain of 401 flops, a chain list with a line of another format, drops over
-their shares, an idle power of 60% of the workload's, a missing idle figure, and bench figures
-below the specification."""
+their shares, a cluster idle power of 60% of the workload's with the top's own figure missing,
+and bench figures below the specification."""
 
 import argparse
 import hashlib
@@ -60,7 +60,16 @@ def main():
 
     owncheck = out / "owncheck"
     owncheck.mkdir(parents=True, exist_ok=True)
-    (owncheck / "idle_power_engine.txt").write_text(f"def_sha256 {engine_hash}\nstandard_cell_power_mw 6.0\n")
+    views = []
+    for view in ("cluster/views/vpu_cluster.v", "cluster/views/vpu_cluster.spef", "engine/views/vpu_engine.v",
+                 "engine/views/vpu_engine.spef"):
+        path = build / view
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(f"// {view}\n")
+        views.append(f"sha256 build/{view} {hashlib.sha256(path.read_bytes()).hexdigest()}")
+    figures = ["corner TT", "idle_standard_mw 6.0", "workload_standard_mw 10.0", "idle_engines_mw 1.0",
+               "workload_engines_mw 8.0"]
+    (owncheck / "idle_power.txt").write_text("\n".join(views + figures) + "\n")
 
 
 if __name__ == "__main__":
