@@ -5,6 +5,10 @@ CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
 # simulator: four states, the run folder holds its cache
 simulate = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(1)/cache
 
+# options of the idle power runs: the bench's own time unit, and every signal, memories
+# included, dumped to a VCD: $(call activity_dump,VCD)
+activity_dump = --timescale 1ns/1ps -vcd $(1) +vcd_arrays
+
 .PHONY: check-fourstate check-fourstate-selftest check-scan-engine check-scan-cluster check-scan-selftest \
 	check-probes check-probes-selftest check-lanes check-lanes-selftest
 
