@@ -2,6 +2,10 @@ source flow/$::env(LEVEL)/backend.tcl
 load_stage 6_route
 timing_setup_propagated
 
+# padding and clock layers for the cells and nets of a repair
+set ::env(YIELD_RULES_REPORT) $build/6_eco.yield_rules.rpt
+apply_yield_rules
+
 # Repairs on the routed database, judged on extracted parasitics at both corners. A database
 # with nothing to repair is saved as it is, so a clean layout passes this stage unchanged.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
