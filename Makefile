@@ -178,14 +178,15 @@ check-floorplan-selftest:
 # SIGNOFF_FLAGS passes options to each sign-off run: --record after a change that moves the
 # recorded figures, --release for a release.
 SIGNOFF_FLAGS ?=
-signoff_steps := finish-engine views-engine signoff-engine check-scan-engine check-rules-engine \
+signoff_steps := finish-engine views-engine signoff-engine check-fourstate check-scan-engine check-rules-engine \
 	check-floorplan-engine finish-cluster views-cluster signoff-cluster check-scan-cluster check-rules-cluster \
 	check-floorplan-cluster check-flat-timing check-targets check-rule-restrictions handoff check-abstract-tracks \
 	check-handoff-integration pictures
 signoff_needed := finish-engine views-engine finish-cluster views-cluster
 
-# The RTL benches need no layout and run beside the levels.
-signoff_rtl_steps := check-fourstate check-probes check-lanes
+# The RTL benches need no layout and run beside the levels (the four-state check also reads
+# the placed engine, so it runs in order).
+signoff_rtl_steps := check-probes check-lanes
 
 .PHONY: signoff
 signoff:

@@ -27,6 +27,8 @@ top after port buffers, shift    cadad08   cluster  7_final     +23.8     0     
 top after port buffers, shift    cadad08   cluster  sign-off*   +27.3     0        +9.5       0     n/a   4,794 cells
 cluster-ir-mesh                  0f30e64   cluster  7_final     +17.8     0        +10.5      0     0     see sign-off
 top-first-signoff                678f4ad   cluster  sign-off    +27.8     0        +9.5       0     520   4,794 cells
+engine, macro-pin vias redrawn   5105687   engine   sign-off    +22.3     0        +6.7       0     0     4,473 cells
+top probe, two cuts into M8      7d8b06f+  cluster  sign-off    +26.0     0        +11.4      0     0     4,763 cells
 ================================ ========= ======== =========== ========= ======== ========== ===== ===========
 
 A source marked ``+`` ran on that commit with the back-end scripts that the next commits
