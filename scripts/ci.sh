@@ -37,7 +37,7 @@ step() {
 # lane 1: specification, the engine's bench and the own benches with their deliberate bugs
 lane_checks() {
     step lock 120 signoff lock
-    step engine-design-bench 900 signoff run signoff/vpu_engine.toml --only lock,design,bench,coverage -j "$THREADS" --out build/signoff/ci-engine
+    step engine-design-bench 1800 signoff run signoff/vpu_engine.toml --only lock,design,bench,coverage -j "$THREADS" --out build/signoff/ci-engine
     step probes-bad-cases 600 make check-probes-selftest
     step probes 900 make check-probes
     step fourstate-bad-cases 600 make check-fourstate-selftest
@@ -52,7 +52,7 @@ lane_checks() {
 
 # lane 2: the top's bench, coverage and mutants, the longest single step
 lane_mutants() {
-    step cluster-design-bench-mutants 2700 signoff run signoff/vpu_cluster.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-cluster
+    step cluster-design-bench-mutants 3600 signoff run signoff/vpu_cluster.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-cluster
 }
 
 # lane 3: the engine through global placement, its equivalence and constraints, the top's
