@@ -29,7 +29,11 @@ cluster-ir-mesh                  0f30e64   cluster  7_final     +17.8     0     
 top-first-signoff                678f4ad   cluster  sign-off    +27.8     0        +9.5       0     520   4,794 cells
 engine, macro-pin vias redrawn   5105687   engine   sign-off    +22.3     0        +6.7       0     0     4,473 cells
 top probe, two cuts into M8      7d8b06f+  cluster  sign-off    +26.0     0        +11.4      0     0     4,763 cells
+final-signoff                    bf6e7c3   engine   7_final     +9.6      0        +13.6      0     0     5,974 (with macros)
+final-signoff                    bf6e7c3   engine   sign-off    +11.6     0        +13.5      0     0     4,508 cells
+final-signoff                    bf6e7c3   cluster  7_final     +19.3     0        +9.4       0     0     61,440 (with macros)
+final-signoff                    bf6e7c3   cluster  sign-off    +29.0     0        +7.5       0     0     4,825 cells
 ================================ ========= ======== =========== ========= ======== ========== ===== ===========
 
 A source marked ``+`` ran on that commit with the back-end scripts that the next commits
-added. A sign-off marked ``*`` ran without the function, DRC and mutant checks. The records of the runs are in this folder, named by date.
+added. A sign-off marked ``*`` ran without the function, DRC and mutant checks. The records of the runs are in this folder, named by date; final-signoff is ``2026-12-20-closure-full-run.rst``, whose release runs on the same build also passed.
