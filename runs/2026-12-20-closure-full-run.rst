@@ -100,6 +100,12 @@ check-probes                            PASS
 check-lanes                             FAIL at LANES = 3 (listed), pass at 2 and 4
 check-targets                           still running its idle analysis when this record was
                                         written; its figures in the README name their own runs
+make handoff                            built every view of both levels in the clean clone
+check-abstract-tracks                   PASS: cluster M7 1357 reserved tracks open, 4074 others
+                                        obstructed; M6 over the engines 1960 open
+check-handoff-integration               PASS: the cluster's views load in both modes
+check-rule-restrictions                 PASS 2 of 2
+make pictures                           the four pictures in doc/images
 ======================================= ==========================================================
 
 Not run or not judged
@@ -111,3 +117,11 @@ Not run or not judged
   two lanes.
 - The idle figure takes combinational activity from the timer's propagation, which reads
   the four engines' workload power well above their sign-off's (see cluster-idle-power).
+
+Release runs
+------------
+
+``signoff run signoff/vpu_engine.toml --release -j 6 --out build/signoff/vpu_engine-release``
+and the same for ``vpu_cluster`` ran on the full run's build while it went on. Both passed
+with nothing open (the engine's record check compared 45 of 45 figures with the ones this
+run had just written). Their verdicts are in the list above. This is release 1.0.
