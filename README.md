@@ -22,7 +22,7 @@ registers they connect to, as the legend says.
 
 The pictures were drawn by `make pictures` from the GDS and DEF of the run named below.
 
-**Status: signed off at both levels** on commit bf6e7c3 (`make signoff` from a clean
+**Release 1.0: signed off at both levels** on commit bf6e7c3 (`make signoff` from a clean
 checkout, `SIGNOFF_FLAGS=--record`, run `final-signoff`, record
 `runs/2026-12-20-closure-full-run.rst`): `vpu_engine` SIGNOFF PASS, `vpu_cluster` SIGNOFF PASS.
 The release runs (`signoff run --release`) on the same build gave `vpu_engine` SIGNOFF PASS
