@@ -98,8 +98,9 @@ check-fourstate                         PASS, run again after the engine was pla
                                         started it before, when the engine netlist was missing)
 check-probes                            PASS
 check-lanes                             FAIL at LANES = 3 (listed), pass at 2 and 4
-check-targets                           still running its idle analysis when this record was
-                                        written; its figures in the README name their own runs
+check-targets                           PASS 16 of 16: cluster idle 5.4% (4.210 of 77.396 mW),
+                                        top alone 44.9%, engines 2.5%, SLVT 0%, drop 1.78% for
+                                        both levels, utilization 52.5% after the scan swap
 make handoff                            built every view of both levels in the clean clone
 check-abstract-tracks                   PASS: cluster M7 1357 reserved tracks open, 4074 others
                                         obstructed; M6 over the engines 1960 open

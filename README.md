@@ -43,8 +43,8 @@ another.
 | Engine cells | about 24,000 (LANES 2 to 4) | 29,031 synthesized at LANES = 2, 32,103 placed | engine sign-off (bf6e7c3) |
 | Engine utilization, aspect | 52%, <= 1.5 | 52.5% after the scan swap, 55.3% routed; 89.7 x 125.6 um, 1.40 | check-floorplan-engine and check-targets (bf6e7c3) |
 | Top outline | 1.25:1, channels <= 12 um | 347.6 x 278.6 um (1.247), 11.86 um | check-floorplan-cluster and check-targets (bf6e7c3) |
-| SLVT share | <= 32% of cells | 0% at both levels: the flow reads the RVT and LVT libraries alone | check-targets (678f4ad), flow settings (`VT_FLAVOURS`) |
-| Idle standard-cell power, cluster | <= 15% of the workload's | 5.3% (4.115 of 77.139 mW), an estimate on the low side (see the record); recorded per level: top 44.2%, four engines 2.5% | `make idle-power` on the layouts of d6b9ae2, TT, `runs/2026-12-20-cluster-idle-power.rst` |
+| SLVT share | <= 32% of cells | 0% at both levels (32,103 and 35,626 cells) | check-targets (bf6e7c3) |
+| Idle standard-cell power, cluster | <= 15% of the workload's | 5.4% (4.210 of 77.396 mW), an estimate on the low side (see the record); recorded per level: top 44.9%, four engines 2.5% | check-targets (bf6e7c3), TT, method in `runs/2026-12-20-cluster-idle-power.rst` |
 | Static IR drop | 3% per rail: engine 1%, top 2% | engine 0.67%; top 0.89% (VDD), 1.10% (VSS); both 1.77% on the worse rail | sign-off of each level (bf6e7c3), `runs/2026-12-20-top-ir-closure.rst` |
 | Scan chains | <= 400 flops | engine 240, top 352 | check-floorplan-engine, check-floorplan-cluster (bf6e7c3) |
 | Yield rules on the routed database | trunks on their layers, padding, reserved tracks | engine: all pass; top: all pass (longest trunk stub 0.444 um) | check-rules-engine, check-rules-cluster (bf6e7c3) |
@@ -75,8 +75,8 @@ Signed off (runs on bf6e7c3 unless named):
   four-state reset, scan shift through every chain of both levels, routed-database yield
   rules, the yield rules against the kit, flat timing across the hierarchy, the probe bench
   with its clock-gate assertions, the abstracts' reserved tracks and the integration session
-  of the hand-off views. The targets the sign-off does not measure (`make check-targets`) are
-  listed with the run of each figure in the table above.
+  of the hand-off views, and the targets the sign-off does not measure (`make check-targets`,
+  16 of 16).
 
 Open, each in `signoff/pending` with its figure and cause:
 - the sustained workload at LANES = 3 gives wrong results on the RTL (33.38% of peak): the
