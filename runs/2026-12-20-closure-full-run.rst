@@ -18,6 +18,11 @@ Verdicts
     vpu_cluster  SIGNOFF PASS vpu_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     vpu_cluster  (--release) SIGNOFF PASS vpu_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+The run's last line was ``make signoff: FAIL: check-fourstate check-lanes``. The four-state
+check had started beside the levels, before the engine's netlist existed, and passed when
+run again on the same build (the order is fixed in 03255ca). The lane check fails at three
+lanes, the listed miss.
+
 Stages
 ------
 
