@@ -79,8 +79,8 @@ Setup at the slow corner and hold at the fast corner, three paths each::
     top     shift hold  FF     +7.5 ps  issue_tag[13]  ->  g_pin[3].u_issue_slice.spare_data[1]$_DFFE_PP_
     top     shift hold  FF     +7.7 ps  issue_rs2[119]  ->  g_pin[3].u_issue_slice.spare_data[27]$_DFFE_PP_
 
-The engine's setup paths start at the issue port, whose budget leaves the engine 60% of the
-period. Its hold paths are register-to-register hops inside the pin slices, which the ECO
+The engine's setup paths start at the issue port, whose budget gives 60% of the period to the
+top outside and leaves the engine 40%. Its hold paths are register-to-register hops inside the pin slices, which the ECO
 stage raised from 8.9 ps. At the top the setup paths run from the crossbar's slice
 for the AXI port (input 4) into the L1 banks' address inputs, and the hold paths from the
 issue ports into the pin slices, where the input budget sets the arrival.
