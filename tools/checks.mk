@@ -15,6 +15,7 @@ activity_dump = --timescale 1ns/1ps -vcd $(1) +vcd_arrays
 # four-state reset check: the cluster RTL from unknown state and from random state, and the
 # stitched engine netlist
 FOURSTATE_SEED ?= 1
+FOURSTATE_ENGINE_NETLIST ?= build/engine/4_place.v
 FOURSTATE_RANDOM_SEEDS ?= 1 2 3
 fourstate_rtl_sources = $(wildcard rtl/*.v) $(wildcard models/*.v)
 
@@ -46,8 +47,8 @@ check-fourstate:
 		done; \
 	done; \
 	for scenario in after_shift power_on; do \
-		echo "== engine netlist build/engine/4_place.v, $$scenario"; \
-		( $(call fourstate_netlist,$(CHECKS_DIR)/fourstate_engine,build/engine/4_place.v,$$scenario) ) || failed=1; \
+		echo "== engine netlist $(FOURSTATE_ENGINE_NETLIST), $$scenario"; \
+		( $(call fourstate_netlist,$(CHECKS_DIR)/fourstate_engine,$(FOURSTATE_ENGINE_NETLIST),$$scenario) ) || failed=1; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "four-state check: PASS"; else echo "four-state check: FAIL"; exit 1; fi
 
@@ -87,13 +88,17 @@ scan_shift = mkdir -p $(5) && \
 		test $$status -eq 0 && grep -q '^scan shift: PASS' $(5)/sim.log; }
 
 SCAN_SEED ?= 1
+SCAN_ENGINE_NETLIST ?= build/engine/4_place.v
+SCAN_ENGINE_CHAINS ?= build/engine/scan_chains.txt
+SCAN_CLUSTER_NETLIST ?= build/cluster/4_place.v
+SCAN_CLUSTER_CHAINS ?= build/cluster/scan_chains.txt
 
 check-scan-engine:
-	$(call scan_shift,vpu_engine,build/engine/4_place.v,build/engine/scan_chains.txt,0-19,$(CHECKS_DIR)/scan_engine,models/fakeregfile_64x64.v)
+	$(call scan_shift,vpu_engine,$(SCAN_ENGINE_NETLIST),$(SCAN_ENGINE_CHAINS),0-19,$(CHECKS_DIR)/scan_engine,models/fakeregfile_64x64.v)
 
 # The engines are hard blocks in the top's netlist, so only the top's own chains are shifted here.
 check-scan-cluster: $(CHECKS_DIR)/scan_cluster/vpu_engine_stub.v
-	$(call scan_shift,vpu_cluster,build/cluster/4_place.v,build/cluster/scan_chains.txt,80-93,$(CHECKS_DIR)/scan_cluster,models/fakeram_256x64.v $(CHECKS_DIR)/scan_cluster/vpu_engine_stub.v)
+	$(call scan_shift,vpu_cluster,$(SCAN_CLUSTER_NETLIST),$(SCAN_CLUSTER_CHAINS),80-93,$(CHECKS_DIR)/scan_cluster,models/fakeram_256x64.v $(CHECKS_DIR)/scan_cluster/vpu_engine_stub.v)
 
 $(CHECKS_DIR)/scan_cluster/vpu_engine_stub.v: rtl/vpu_engine.v tests/scan/block_stub.py
 	mkdir -p $(@D)

@@ -84,18 +84,9 @@ gatesyn ref --top "$top" "${lib_options[@]}" --remove-port scan_out \
     --findings "$work/design/in/ref.findings" -o "$work/design/in/ref.v" $sources > "$work/design/ref.log" 2>&1 \
     || { tail -20 "$work/design/ref.log"; fail "the reference could not be written"; }
 
-# copy of the netlist without the scan outputs; its port list ends at the first ");"
-awk '
-    in_header && /^[ \t]*scan_out,[ \t]*$/ { next }
-    in_header && /^[ \t]*scan_out\);[ \t]*$/ { sub(/,[ \t]*$/, ");", held); in_header = 0; next }
-    /^[ \t]*output[ \t]+(\[[0-9]+:[0-9]+\][ \t]+)?scan_out;/ { next }
-    /^[ \t]*assign[ \t]+scan_out\[[0-9]+\][ \t]*=/ { next }
-    { if (NR > 1) print held; held = $0; if (/\);/) in_header = 0 }
-    END { print held }
-' in_header=1 "$netlist" > "$work/design/in/netlist.v"
-if grep -q 'scan_out' "$work/design/in/netlist.v"; then
-    fail "scan_out is still in the netlist copy"
-fi
+# copy of the netlist without the scan outputs
+python3 scripts/strip_scan_outputs.py "$netlist" "$work/design/in/netlist.v" \
+    || fail "the scan outputs could not be taken off a copy of $netlist"
 cp -r "$level_dir/stages" "$work/design/in/stages"
 
 job design "$top" "${quoted_clocks%, }" "constants: {scan_en: 0}
