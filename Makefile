@@ -1,3 +1,7 @@
+# The own checks, the pictures and the hand-off read the routed levels from here. The ECO of
+# release 1.1 points it at a tree of its own (eco/release.mk).
+CHECK_BUILD ?= build
+
 include tools/tools.mk
 include tools/checks.mk
 

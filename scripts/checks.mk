@@ -10,11 +10,11 @@ OWNCHECK_LIB_DIR = $(OWNCHECK_PLATFORM)/lib/NLDM
 
 # yield rules on the routed databases, read as DEF with the LEFs they were built with
 rules_macro_lefs_engine = $(OWNCHECK_PLATFORM)/lef/fakeregfile_64x64.lef
-rules_macro_lefs_cluster = $(OWNCHECK_PLATFORM)/lef/fakeram_256x64.lef build/engine/views/vpu_engine.lef
+rules_macro_lefs_cluster = $(OWNCHECK_PLATFORM)/lef/fakeram_256x64.lef $(CHECK_BUILD)/engine/views/vpu_engine.lef
 
 # $(call check_rules,LEVEL)
-check_rules = mkdir -p $(OWNCHECK_DIR) && LEVEL=$(1) RULES_DEF=build/$(1)/final.def \
-	RULES_REPORT=build/$(1)/6_route.yield_rules.rpt MACRO_LEFS="$(rules_macro_lefs_$(1))" \
+check_rules = mkdir -p $(OWNCHECK_DIR) && LEVEL=$(1) RULES_DEF=$(CHECK_BUILD)/$(1)/final.def \
+	RULES_REPORT=$(CHECK_BUILD)/$(1)/6_route.yield_rules.rpt MACRO_LEFS="$(rules_macro_lefs_$(1))" \
 	RULES_LISTING=$(OWNCHECK_DIR)/rules_$(1).list PLATFORM_DIR=$(OWNCHECK_PLATFORM) \
 	openroad -exit -no_init -threads $(OWNCHECK_THREADS) scripts/check_rules.tcl > $(OWNCHECK_DIR)/rules_$(1).log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL)|^check_rules|^Error' $(OWNCHECK_DIR)/rules_$(1).log; \
@@ -37,9 +37,9 @@ flat_libs = $(foreach flavour,R L,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wild
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 flat_environment = FLAT_TOP=vpu_cluster FLAT_BLOCK=vpu_engine FLAT_INSTANCES="u_engine0 u_engine1 u_engine2 u_engine3" \
-	TOP_NETLIST=build/cluster/views/vpu_cluster.v TOP_SPEF=build/cluster/views/vpu_cluster.spef \
-	TOP_DEF=build/cluster/final.def BLOCK_DEF=build/engine/final.def \
-	BLOCK_NETLIST=build/engine/views/vpu_engine.v BLOCK_SPEF=build/engine/views/vpu_engine.spef \
+	TOP_NETLIST=$(CHECK_BUILD)/cluster/views/vpu_cluster.v TOP_SPEF=$(CHECK_BUILD)/cluster/views/vpu_cluster.spef \
+	TOP_DEF=$(CHECK_BUILD)/cluster/final.def BLOCK_DEF=$(CHECK_BUILD)/engine/final.def \
+	BLOCK_NETLIST=$(CHECK_BUILD)/engine/views/vpu_engine.v BLOCK_SPEF=$(CHECK_BUILD)/engine/views/vpu_engine.spef \
 	FLAT_BLOCK_MACROS=fakeregfile_64x64
 
 # $(call flat_timing,ENVIRONMENT,LOG_DIR): every mode and corner, each in its own session
@@ -85,7 +85,8 @@ check-flat-timing-selftest:
 
 # idle power of the cluster: both levels' routed netlists and parasitics at the typical corner,
 # with the activity of the idle and workload windows of the RTL testbench mapped onto them
-activity_sources = $(shell python3 -c "import json; d = json.load(open('designs/vpu_cluster.json')); print(' '.join(d['files'] + d['bench']['files']))")
+ACTIVITY_DESIGN ?= designs/vpu_cluster.json
+activity_sources = $(shell python3 -c "import json; d = json.load(open('$(ACTIVITY_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")
 activity_run := $(OWNCHECK_DIR)/activity
 power_activity := $(activity_run)/idle.tcl $(activity_run)/workload.tcl
 power_macros := fakeram_256x64 fakeregfile_64x64
@@ -103,10 +104,10 @@ $(activity_run)/%.log: $(activity_sources)
 
 # The views are no prerequisites, so that this check never starts a layout run. The power
 # analysis stops where an activity file is older than a netlist it was mapped onto.
-$(activity_run)/%.tcl: $(activity_run)/%.log scripts/window_activity.py build/cluster/registers.txt build/engine/registers.txt
+$(activity_run)/%.tcl: $(activity_run)/%.log scripts/window_activity.py $(CHECK_BUILD)/cluster/registers.txt $(CHECK_BUILD)/engine/registers.txt
 	python3 scripts/window_activity.py --vcd $(activity_run)/$*.vcd --log $< --test $* \
-		--top-registers build/cluster/registers.txt --engine-registers build/engine/registers.txt \
-		--top-netlist build/cluster/views/vpu_cluster.v --engine-netlist build/engine/views/vpu_engine.v --out $@
+		--top-registers $(CHECK_BUILD)/cluster/registers.txt --engine-registers $(CHECK_BUILD)/engine/registers.txt \
+		--top-netlist $(CHECK_BUILD)/cluster/views/vpu_cluster.v --engine-netlist $(CHECK_BUILD)/engine/views/vpu_engine.v --out $@
 
 # macro views without their clock-to-output arcs, for the power analysis alone
 $(OWNCHECK_DIR)/power_libs/%.lib: $(OWNCHECK_LIB_DIR)/%.lib scripts/power_macro_lib.py
@@ -115,8 +116,8 @@ $(OWNCHECK_DIR)/power_libs/%.lib: $(OWNCHECK_LIB_DIR)/%.lib scripts/power_macro_
 
 idle_power = rm -f $(OWNCHECK_DIR)/idle_power.txt && \
 	POWER_TOP=vpu_cluster POWER_BLOCK=vpu_engine POWER_INSTANCES="u_engine0 u_engine1 u_engine2 u_engine3" \
-	TOP_NETLIST=build/cluster/views/vpu_cluster.v TOP_SPEF=build/cluster/views/vpu_cluster.spef TOP_DEF=build/cluster/final.def \
-	BLOCK_NETLIST=build/engine/views/vpu_engine.v BLOCK_SPEF=build/engine/views/vpu_engine.spef BLOCK_DEF=build/engine/final.def \
+	TOP_NETLIST=$(CHECK_BUILD)/cluster/views/vpu_cluster.v TOP_SPEF=$(CHECK_BUILD)/cluster/views/vpu_cluster.spef TOP_DEF=$(CHECK_BUILD)/cluster/final.def \
+	BLOCK_NETLIST=$(CHECK_BUILD)/engine/views/vpu_engine.v BLOCK_SPEF=$(CHECK_BUILD)/engine/views/vpu_engine.spef BLOCK_DEF=$(CHECK_BUILD)/engine/final.def \
 	POWER_SDC=constraints/vpu_cluster.func.sdc POWER_LIBS="$(power_libs)" POWER_ACTIVITY="$(power_activity)" \
 	POWER_OUT=$(OWNCHECK_DIR)/idle_power.txt \
 	sta -no_splash -exit -threads $(OWNCHECK_THREADS) scripts/idle_power.tcl > $(OWNCHECK_DIR)/idle_power.log 2>&1; \
@@ -130,7 +131,7 @@ idle-power: $(power_activity) $(power_macro_libs)
 # without a figure, which fails
 check-targets: $(power_activity) $(power_macro_libs)
 	-@$(idle_power)
-	python3 scripts/check_targets.py --build build --signoff build/signoff --owncheck $(OWNCHECK_DIR) --platform $(OWNCHECK_PLATFORM)
+	python3 scripts/check_targets.py --build $(CHECK_BUILD) --signoff $(CHECK_BUILD)/signoff --owncheck $(OWNCHECK_DIR) --platform $(OWNCHECK_PLATFORM)
 
 # A build tree that misses every target but the top's drop must fail each of those rows, the
 # top's own idle figure among them, and still record the engines' figure.
@@ -149,18 +150,18 @@ check-targets-selftest:
 # The top's deck takes only the top's own black boxes as their LEF pins, so the engine's
 # vias onto its register macros' M4 supply pins stand alone there and read as M4.W.3. Every
 # such marker must lie on one of those pins.
-nested_pins = python3 scripts/check_nested_pins.py --rule M4.W.3 --top-def build/cluster/final.def \
-	--block-def build/engine/final.def --block vpu_engine --block-size 89.712,125.55 \
+nested_pins = python3 scripts/check_nested_pins.py --rule M4.W.3 --top-def $(CHECK_BUILD)/cluster/final.def \
+	--block-def $(CHECK_BUILD)/engine/final.def --block vpu_engine --block-size 89.712,125.55 \
 	--macro-lef $(OWNCHECK_PLATFORM)/lef/fakeregfile_64x64.lef --macro fakeregfile_64x64 --layer M4
 
 .PHONY: check-nested-pins check-nested-pins-selftest
 check-nested-pins:
-	@$(nested_pins) --violations build/signoff/vpu_cluster/drc/violations.txt
+	@$(nested_pins) --violations $(CHECK_BUILD)/signoff/vpu_cluster/drc/violations.txt
 
 # the same markers with one moved 1 um off its pin must fail
 check-nested-pins-selftest:
 	@mkdir -p $(OWNCHECK_DIR) && awk 'BEGIN { moved = 0 } $$1 == "M4.W.3" && !moved { $$3 += 1; $$5 += 1; moved = 1 } { print }' \
-		build/signoff/vpu_cluster/drc/violations.txt > $(OWNCHECK_DIR)/nested_pins_bad.txt && \
+		$(CHECK_BUILD)/signoff/vpu_cluster/drc/violations.txt > $(OWNCHECK_DIR)/nested_pins_bad.txt && \
 	if $(nested_pins) --violations $(OWNCHECK_DIR)/nested_pins_bad.txt; then \
 		echo "nested pins self-test: FAIL: a marker off the pins passed"; exit 1; \
 	else echo "nested pins self-test: PASS"; fi

@@ -19,8 +19,8 @@ handoff_started := $(shell date -u +%Y-%m-%dT%H:%M:%SZ)
 handoff_commit = $(shell git rev-parse HEAD)
 handoff_tree = $(if $(shell git status --porcelain),tree not clean with $(words $(shell git status --porcelain | cut -c4-)) changed or untracked paths,tree clean)
 
-engine_handoff_env = $(engine_env)
-cluster_handoff_env = $(cluster_backend_env)
+engine_handoff_env = $(engine_env) BUILD_DIR=$(CHECK_BUILD)/engine
+cluster_handoff_env = $(cluster_backend_env) BUILD_DIR=$(CHECK_BUILD)/cluster
 engine_handoff_macro_libs = $(LIB_DIR)/fakeregfile_64x64.lib
 cluster_handoff_macro_libs = $(LIB_DIR)/fakeram_256x64.lib $(HANDOFF_DIR)/engine/vpu_engine_$(1).lib
 engine_block_cells := fakeregfile_64x64
@@ -37,11 +37,11 @@ $(1)_handoff_files := $$($(1)_handoff)/$(2).gds $$($(1)_handoff)/$(2).lef $$($(1
 	$$(foreach corner,$(handoff_corners),$$($(1)_handoff)/$(2)_$$(corner).lib $$($(1)_handoff)/$(2)_$$(corner).spef) \
 	$$(foreach mode,$(handoff_modes),$$($(1)_handoff)/$(2).$$(mode).sdc)
 
-$$($(1)_handoff)/$(2).gds: build/$(1)/final.gds
+$$($(1)_handoff)/$(2).gds: $(CHECK_BUILD)/$(1)/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$$($(1)_handoff)/$(2).tracks $$($(1)_handoff_work)/$(2).bloated.lef $$($(1)_handoff)/$(2).v &: build/$(1)/7_final.odb \
+$$($(1)_handoff)/$(2).tracks $$($(1)_handoff_work)/$(2).bloated.lef $$($(1)_handoff)/$(2).v &: $(CHECK_BUILD)/$(1)/7_final.odb \
 		flow/handoff/views.tcl $(if $(filter cluster,$(1)),$(HANDOFF_DIR)/engine/vpu_engine.tracks)
 	mkdir -p $$($(1)_handoff) $$($(1)_handoff_work)
 	$$($(1)_handoff_env) HANDOFF_DIR=$$($(1)_handoff) WORK_DIR=$$($(1)_handoff_work) \
@@ -53,7 +53,7 @@ $$($(1)_handoff)/$(2).lef: $$($(1)_handoff_work)/$(2).bloated.lef $$($(1)_handof
 	mv $$@.new $$@
 
 # parasitics and Liberty of one corner, in a session with that corner's libraries alone
-$$($(1)_handoff)/$(2)_%.spef $$($(1)_handoff)/$(2)_%.lib: build/$(1)/7_final.odb $$($(1)_view_sdc) flow/handoff/corner.tcl \
+$$($(1)_handoff)/$(2)_%.spef $$($(1)_handoff)/$(2)_%.lib: $(CHECK_BUILD)/$(1)/7_final.odb $$($(1)_view_sdc) flow/handoff/corner.tcl \
 		$(if $(filter cluster,$(1)),$(HANDOFF_DIR)/engine/vpu_engine_%.lib)
 	mkdir -p $$($(1)_handoff) $$($(1)_handoff_work)
 	$$($(1)_handoff_env) HANDOFF_DIR=$$($(1)_handoff) SDC=$$($(1)_view_sdc) CORNER=$$* \
@@ -62,7 +62,7 @@ $$($(1)_handoff)/$(2)_%.spef $$($(1)_handoff)/$(2)_%.lib: build/$(1)/7_final.odb
 		$$(call layout,flow/handoff/corner.tcl,$$($(1)_handoff_work)/corner_$$*.log)
 
 # mean clock arrivals of one mode at one corner, read with the constraints as they stand
-$$($(1)_handoff_work)/arrival_%.txt: build/$(1)/7_final.odb flow/handoff/arrival.tcl \
+$$($(1)_handoff_work)/arrival_%.txt: $(CHECK_BUILD)/$(1)/7_final.odb flow/handoff/arrival.tcl \
 		$(SDC_DIR)/$(2).func.sdc $(SDC_DIR)/$(2).shift.sdc \
 		$$(foreach corner,$(handoff_corners),$$($(1)_handoff)/$(2)_$$(corner).spef)
 	mode=$$(word 1,$$(subst _, ,$$*)); corner=$$(word 2,$$(subst _, ,$$*)); \
@@ -76,7 +76,7 @@ $$($(1)_handoff)/$(2).%.sdc: $(SDC_DIR)/$(2).%.sdc flow/handoff/write_sdc.py \
 	python3 flow/handoff/write_sdc.py $$< $$@.new \
 		--arrivals $$(foreach corner,$(handoff_corners),$$($(1)_handoff_work)/arrival_$$*_$$(corner).txt) \
 		--block-cells $$($(1)_block_cells) \
-		--origin "build/$(1)/7_final.odb (sha256 $$$$(sha256sum build/$(1)/7_final.odb | cut -c1-16)) and its extraction, written by make handoff started $(handoff_started) on commit $$(handoff_commit), $$(handoff_tree)"
+		--origin "$(CHECK_BUILD)/$(1)/7_final.odb (sha256 $$$$(sha256sum $(CHECK_BUILD)/$(1)/7_final.odb | cut -c1-16)) and its extraction, written by make handoff started $(handoff_started) on commit $$(handoff_commit), $$(handoff_tree)"
 	mv $$@.new $$@
 endef
 
@@ -112,10 +112,10 @@ handoff: $(HANDOFF_DIR)/checksums.sha256
 # reserved tracks in the hand-off abstracts
 check-abstract-tracks: $(engine_handoff)/vpu_engine.lef $(cluster_handoff)/vpu_cluster.lef
 	python3 scripts/check_abstract_tracks.py --lef $(engine_handoff)/vpu_engine.lef --macro vpu_engine \
-		--def build/engine/final.def --rules build/engine/6_route.yield_rules.rpt --tech $(handoff_tech_lef)
+		--def $(CHECK_BUILD)/engine/final.def --rules $(CHECK_BUILD)/engine/6_route.yield_rules.rpt --tech $(handoff_tech_lef)
 	python3 scripts/check_abstract_tracks.py --lef $(cluster_handoff)/vpu_cluster.lef --macro vpu_cluster \
-		--def build/cluster/final.def --rules build/cluster/6_route.yield_rules.rpt --tech $(handoff_tech_lef) \
-		--block-master vpu_engine --block-def build/engine/final.def --block-rules build/engine/6_route.yield_rules.rpt \
+		--def $(CHECK_BUILD)/cluster/final.def --rules $(CHECK_BUILD)/cluster/6_route.yield_rules.rpt --tech $(handoff_tech_lef) \
+		--block-master vpu_engine --block-def $(CHECK_BUILD)/engine/final.def --block-rules $(CHECK_BUILD)/engine/6_route.yield_rules.rpt \
 		--tracks $(cluster_handoff)/vpu_cluster.tracks
 
 # The check must pass the good abstracts and fail each bad one with a finding, not with a

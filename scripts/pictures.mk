@@ -21,13 +21,13 @@ layout_pictures := $(picture_levels:%=$(PICTURE_DIR)/vpu_%.png)
 placement_pictures := $(picture_levels:%=$(PICTURE_DIR)/vpu_%_placement.png)
 
 $(layout_pictures): $(PICTURE_DIR)/vpu_%.png: scripts/picture.py FORCE
-	@$(call picture_inputs,build/$*/final.gds build/$*/final.def $(picture_lefs_$*) $(PLATFORM_DIR)/KLayout/asap7.lyp)
-	$(PYTHON_EXE) scripts/picture.py build/$*/final.gds build/$*/final.def $@ \
+	@$(call picture_inputs,$(CHECK_BUILD)/$*/final.gds $(CHECK_BUILD)/$*/final.def $(picture_lefs_$*) $(PLATFORM_DIR)/KLayout/asap7.lyp)
+	$(PYTHON_EXE) scripts/picture.py $(CHECK_BUILD)/$*/final.gds $(CHECK_BUILD)/$*/final.def $@ \
 		--lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --lef $(picture_lefs_$*) $(picture_options_$*)
 
 $(placement_pictures): $(PICTURE_DIR)/vpu_%_placement.png: scripts/placement_picture.py scripts/picture.py FORCE
-	@$(call picture_inputs,build/$*/final.def $(picture_lefs_$*))
-	$(PYTHON_EXE) scripts/placement_picture.py build/$*/final.def $@ --lef $(picture_lefs_$*) $(placement_options_$*)
+	@$(call picture_inputs,$(CHECK_BUILD)/$*/final.def $(picture_lefs_$*))
+	$(PYTHON_EXE) scripts/placement_picture.py $(CHECK_BUILD)/$*/final.def $@ --lef $(picture_lefs_$*) $(placement_options_$*)
 
 .PHONY: pictures
 pictures: $(layout_pictures) $(placement_pictures)
