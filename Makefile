@@ -124,6 +124,7 @@ $(eval $(call level_rules,engine))
 $(eval $(call level_rules,cluster))
 include flow/backend.mk
 include flow/cluster.mk
+include eco/eco.mk
 
 # engine views for the top
 build/engine/vpu_engine.lef: build/engine/4_place.odb flow/engine/abstract.tcl

@@ -46,6 +46,11 @@ MACRO_FILL = 0x060708
 MACRO_FRAME = 0x9fe7ff
 BLOCK_FRAME = 0xffffff
 
+# marked cells are framed and marked nets drawn along their routes, wider than the wires
+MARK_CELL = 0xff3d3d
+MARK_NET = 0xfff04d
+MARK_LINE_PIXELS = 3
+
 # bitmap font of the layout view: size setting, character width and line height in pixels
 FONTS = {"small": (2, 11, 18), "large": (4, 17, 28)}
 
@@ -148,6 +153,76 @@ def check_masters(components, macros):
         fail(f"masters without a LEF size: {' '.join(missing[:5])}")
 
 
+def read_marks(path):
+    """Names of the cells and nets to mark, from lines 'cell NAME' and 'net NAME'."""
+    cells, nets = set(), set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read marks {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 2 or words[0] not in ("cell", "net"):
+            fail(f"{path}:{number}: expected 'cell NAME' or 'net NAME'")
+        (cells if words[0] == "cell" else nets).add(words[1])
+    if not cells and not nets:
+        fail(f"{path} marks nothing")
+    return cells, nets
+
+
+def read_routes(handle, names, scale):
+    """Centre lines, via points and patches in um of the regular wiring of the named nets."""
+    for line in handle:
+        if line.startswith("NETS"):
+            break
+    else:
+        fail("the DEF has no NETS")
+    lines, points, patches = {}, {}, {}
+    for tokens in def_statements(handle, "NETS"):
+        if tokens[0] != "-" or def_name(tokens[1]) not in names:
+            continue
+        name = def_name(tokens[1])
+        lines[name], points[name], patches[name] = [], [], []
+        at = 2
+        while at < len(tokens):
+            starts = tokens[at] == "NEW" or (tokens[at] in ("ROUTED", "FIXED", "COVER") and tokens[at - 1] == "+")
+            if not starts:
+                at += 1
+                continue
+            at += 2
+            path = []
+            while at < len(tokens) and tokens[at] not in ("NEW", "+", ";"):
+                token = tokens[at]
+                if token in ("TAPERRULE", "STYLE", "MASK"):
+                    at += 2
+                elif token == "(":
+                    end = tokens.index(")", at)
+                    x, y = tokens[at + 1:at + 3]
+                    last = path[-1] if path else (None, None)
+                    path.append((last[0] if x == "*" else float(x) / scale, last[1] if y == "*" else float(y) / scale))
+                    at = end + 1
+                elif token == "RECT":
+                    x1, y1, x2, y2 = (float(v) / scale for v in tokens[at + 2:at + 6])
+                    x, y = path[-1]
+                    patches[name].append(db.DBox(x + x1, y + y1, x + x2, y + y2))
+                    at += 7
+                elif token == "VIRTUAL":
+                    at += 5
+                elif token == "TAPER":
+                    at += 1
+                else:
+                    points[name].append(path[-1])
+                    at += 1
+            if len(path) > 1:
+                lines[name].append(path)
+    missing = sorted(names - set(lines))
+    if missing:
+        fail(f"marked nets not in the DEF: {' '.join(missing[:5])}")
+    return lines, points, patches
+
+
 def layer_numbers(lyp):
     numbers = {}
     try:
@@ -179,8 +254,10 @@ class Picture:
     The frame is the die with a margin and legend rows below it, measured in pixels of an
     image of the given width, so that the bitmap text keeps its size at every scale."""
 
-    def __init__(self, view, layout, cell, die, width, font):
+    def __init__(self, view, layout, cell, die, width, font, crop=False):
         self.view = view
+        self.crop = crop
+        self.legend_layers = []
         self.layout = layout
         self.cell = cell
         self.styles = []
@@ -243,6 +320,7 @@ class Picture:
 
     def legend(self, name, fill, frame, pattern=0, width=0):
         layer = self.add_layer(fill, frame, pattern, width)
+        self.legend_layers.append(layer)
         side = 0.8 * self.line_height / self.scale
         x, y = self.legend_entry(1.6 * side + (len(name) + 3) * self.char_width / self.scale)
         self.box(layer, db.DBox(x, y - side / 2, x + 1.6 * side, y + side / 2))
@@ -254,6 +332,20 @@ class Picture:
         self.text(string, x, y, False)
 
     def save(self, out, sources):
+        margin = self.margin / self.scale
+        bottom = self.die.bottom - margin - (self.legend_rows * 1.5 * self.line_height + self.margin / 2) / self.scale
+        picture_frame = db.DBox(self.die.left - margin, bottom, self.die.right + margin, self.die.top + margin)
+        # A cropped picture shows a part of the layout, which the margin and legend must hide.
+        if self.crop:
+            cover = self.add_layer(BACKGROUND, BACKGROUND, 0)
+            outer = picture_frame.enlarged(margin, margin)
+            for box in (db.DBox(outer.left, outer.bottom, outer.right, self.die.bottom),
+                        db.DBox(outer.left, self.die.top, outer.right, outer.top),
+                        db.DBox(outer.left, self.die.bottom, self.die.left, self.die.top),
+                        db.DBox(self.die.right, self.die.bottom, outer.right, self.die.top)):
+                self.box(cover, box)
+            for layer in self.legend_layers:
+                self.raise_layer(layer)
         # labels over everything
         self.raise_layer(self.label_back)
         self.raise_layer(self.ink)
@@ -281,11 +373,8 @@ class Picture:
                            ("apply-text-trans", "false"), ("cell-box-visible", "false")):
             self.view.set_config(key, value)
         self.view.max_hier()
-        margin = self.margin / self.scale
-        bottom = self.die.bottom - margin - (self.legend_rows * 1.5 * self.line_height + self.margin / 2) / self.scale
-        frame = db.DBox(self.die.left - margin, bottom, self.die.right + margin, self.die.top + margin)
-        height = round(self.width * frame.height() / frame.width())
-        self.view.save_image_with_options(out, self.width, height, 1, 1, 0, frame, False)
+        height = round(self.width * picture_frame.height() / picture_frame.width())
+        self.view.save_image_with_options(out, self.width, height, 1, 1, 0, picture_frame, False)
         mark_generated(out, f"generated by {sys.argv[0]} from {' and '.join(sources)}")
 
 
@@ -310,6 +399,51 @@ def draw_blocks(picture, components, macros, labelled):
     return fill, frame, outline, drawn
 
 
+def mark_box(components, macros, cells, lines, points, patches):
+    """Box around everything marked, in um."""
+    box = db.DBox()
+    for component in components:
+        if component[0] in cells:
+            box += component_box(component, macros)
+    for name in lines:
+        for path in lines[name]:
+            for x, y in path:
+                box += db.DPoint(x, y)
+        for x, y in points[name]:
+            box += db.DPoint(x, y)
+        for patch in patches[name]:
+            box += patch
+    return box
+
+
+def draw_marks(picture, components, macros, cells, lines, points, patches, whole):
+    """Marked cells framed, marked nets along their routes, and in a picture of the whole die a
+    frame around them, since they can be smaller than a pixel there."""
+    line_width = MARK_LINE_PIXELS / picture.scale
+    nets = picture.add_layer(MARK_NET, MARK_NET, 0)
+    for name in lines:
+        for path in lines[name]:
+            picture.cell.shapes(nets).insert(db.DPath([db.DPoint(x, y) for x, y in path], line_width).to_itype(picture.layout.dbu))
+        for x, y in points[name]:
+            picture.box(nets, db.DBox(x, y, x, y).enlarged(line_width, line_width))
+        for patch in patches[name]:
+            picture.box(nets, patch)
+    frames = picture.add_layer(MARK_CELL, MARK_CELL, 1, 2)
+    found = 0
+    for component in components:
+        if component[0] in cells:
+            picture.box(frames, component_box(component, macros))
+            found += 1
+    if found != len(cells):
+        fail(f"{len(cells) - found} marked cells are not in the DEF")
+    if whole:
+        box = mark_box(components, macros, cells, lines, points, patches)
+        side = 0.03 * max(picture.die.width(), picture.die.height())
+        picture.box(frames, box.enlarged(max(0.0, (side - box.width()) / 2), max(0.0, (side - box.height()) / 2)))
+    picture.legend(f"marked cells {len(cells)}", MARK_CELL, MARK_CELL, 1, 2)
+    picture.legend(f"marked nets {len(lines)}", MARK_NET, MARK_NET)
+
+
 def main():
     parser = argparse.ArgumentParser(description="layout picture of a routed level from its GDS")
     parser.add_argument("gds")
@@ -321,7 +455,11 @@ def main():
     parser.add_argument("--labelled", default="", help="masters drawn as labelled outlines, e.g. vpu_engine")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--font", choices=sorted(FONTS), default="large")
+    parser.add_argument("--marks", help="file of lines 'cell NAME' and 'net NAME' to mark, e.g. an ECO's")
+    parser.add_argument("--zoom", type=float, help="shows only the marked objects with this margin in um")
     args = parser.parse_args()
+    if args.zoom is not None and not args.marks:
+        fail("--zoom needs --marks")
 
     numbers = layer_numbers(args.lyp)
     names = args.layers.split(",")
@@ -335,6 +473,9 @@ def main():
     with open_def(args.def_file) as handle:
         design, scale, die = read_header(handle)
         components = read_components(handle, scale)
+        if args.marks:
+            marked_cells, marked_nets = read_marks(args.marks)
+            routes = read_routes(handle, marked_nets, scale)
     check_masters(components, macros)
 
     view = lay.LayoutView()
@@ -351,7 +492,10 @@ def main():
     if not (outline.inside(die.enlarged(1, 1)) and die.inside(outline.enlarged(1, 1))):
         fail(f"GDS outline {outline} does not match the DEF die {die}")
 
-    picture = Picture(view, layout, top, die, args.width, args.font)
+    window = die
+    if args.zoom is not None:
+        window = mark_box(components, macros, marked_cells, *routes).enlarged(args.zoom, args.zoom) & die
+    picture = Picture(view, layout, top, window, args.width, args.font, args.zoom is not None)
     fill, frame, outline_layer, drawn = draw_blocks(picture, components, macros, labelled)
     # metal above the macros, their frames and the block outlines above the metal
     picture.raise_layer(fill)
@@ -364,9 +508,14 @@ def main():
     for name in names:
         fill_colour, frame_colour, pattern, _ = LAYER_STYLES[name]
         picture.legend("cell area" if name == "BOUNDARY" else name, fill_colour, frame_colour, pattern, 1)
-    if drawn - labelled:
+    shown = {c[1] for c in components if c[1] in drawn and component_box(c, macros).overlaps(window)}
+    if shown - labelled:
         picture.legend("macro", MACRO_FILL, MACRO_FRAME, 0, 1)
-    picture.save(args.out, [args.gds, args.def_file])
+    sources = [args.gds, args.def_file]
+    if args.marks:
+        draw_marks(picture, components, macros, marked_cells, *routes, args.zoom is None)
+        sources.append(args.marks)
+    picture.save(args.out, sources)
 
 
 if __name__ == "__main__":

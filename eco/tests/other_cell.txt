@@ -1,0 +1,2 @@
+# the first register's D driver is an OAI22x1
+exchange u_arith.stage_uses[0]$_DFFE_PP_ OAI21x1 u_arith.stage_uses[1]$_DFFE_PP_ OAI21x1

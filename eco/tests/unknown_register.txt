@@ -1,0 +1,2 @@
+# the register has two bits only
+exchange u_arith.stage_uses[2]$_DFFE_PP_ OAI22x1 u_arith.stage_uses[1]$_DFFE_PP_ OAI21x1
