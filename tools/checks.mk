@@ -164,15 +164,18 @@ check-probes:
 
 # Each patched copy must fail its test and seed with its own message: a scalar result that no
 # longer waits for the stores, issue slices whose ready stays high into their logic's reset,
-# every clock gate held open, bank gates open without an access, and engine root gates open
-# whenever the engine is out of reset. The slice case runs at seed 3, because at seed 1 no
-# engine is ready at the edge where the top's logic enters reset, so only the bench's own
-# ready check fails there.
+# every clock gate held open, bank gates open without an access, engine root gates open
+# whenever the engine is out of reset, and a beat that holds the scale entry it does not
+# read. The slice case runs at seed 3, because at seed 1 no engine is ready at the edge where
+# the top's logic enters reset, so only the bench's own ready check fails there. The last case
+# undoes a fix of release 1.1, so it is taken only where its patch stands, in the patched copy
+# of the project that eco/release.mk builds.
 probe_bugs := store_fence_removed:store_fence:1:stores.are.not.in.the.banks \
 	slice_block_removed:core_reset:3:accepted.at.the.pins.while \
 	clock_gate_open:idle:1:open.at.an.edge.where.its.enable.was.0 \
 	bank_gate_open:idle:1:L1.bank.[0-9]+.clock.open \
-	root_gate_inverted_reset:idle:1:root.clock.open.at.an.edge.after.which.the.engine.is.idle
+	root_gate_inverted_reset:idle:1:root.clock.open.at.an.edge.after.which.the.engine.is.idle \
+	$(if $(wildcard tests/probes/scale_mark_reversed.patch),scale_mark_reversed:latency:1:cycles.in.which.an.entry.and.port.2.were.free)
 probe_copy := $(CHECKS_DIR)/probes_selftest
 
 check-probes-selftest:
@@ -192,48 +195,76 @@ check-probes-selftest:
 	done; \
 	if [ $$failed -eq 0 ]; then echo "probes self-test: PASS"; else echo "probes self-test: FAIL"; exit 1; fi
 
-# sustained workload at each lane count, the engines' LANES set from a bench wrapper
+# every run of the bench at each lane count, the engines' LANES set from a bench wrapper; the
+# runs are the bench's plusargs of the engine's design file, named as the sign-off names them
 LANES_COUNTS ?= 2 3 4
 LANES_MIN_PCT ?= 85
+LANES_DESIGN ?= designs/vpu_engine.json
+LANES_RUNS ?= $(shell python3 -c 'import json, sys; \
+	print(" ".join(",".join(word.lstrip("+") for word in entry.split()) for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(LANES_DESIGN))
 lanes_bench = $(filter-out tests/probes/vpu_probes.sv,$(probe_bench)) tb/tb_lanes.sv
 
-# $(call lanes_run,RUN_DIR,RTL_DIR,LANES,MIN_PCT)
-lanes_run = mkdir -p $(1) && $(call simulate,$(1)) $(bench_timescale) $(2)/*.v $(lanes_bench) --top tb_lanes -GLANES=$(3) \
-	+test=workload +seed=1 +period_ns=1.111 > $(1)/lanes$(3).log 2>&1; status=$$?; log=$(1)/lanes$(3).log; \
+# The workload must also reach LANES_MIN_PCT of the peak that its vector length allows: with
+# vl = 8 three lanes take three beats, so at most 8 of their 9 lane slots carry a product, and
+# the bar at three lanes is 85% of 8/9 of the nominal peak. Every run prints its time, since CI
+# runs the whole set at several lane counts.
+LANES_WORKLOAD_VL := 8
+# $(call lanes_run,RUN_DIR,RTL_DIR,LANES,RUN,MIN_PCT)
+lanes_run = mkdir -p $(1) && start=$$SECONDS && log=$(1)/lanes$(3).$(4).log && \
+	$(call simulate,$(1)) $(bench_timescale) $(2)/*.v $(lanes_bench) --top tb_lanes -GLANES=$(3) \
+	$$(echo "+$(4)" | sed 's/,/ +/g') +period_ns=1.111 > $$log 2>&1; status=$$?; seconds=$$((SECONDS - start)); \
 	figure() { sed -n "s/^FIGURE $$1 //p" $$log | tail -1; }; \
 	result="$$(figure workload_cycles) cycles, $$(figure mxfp8_sustained_pct)% of peak, $$(figure workload_products_per_engine_cycle) products per engine and cycle"; \
 	[ -n "$$(figure workload_cycles)" ] || result="no workload figures"; \
-	if [ $$status -ne 0 ] || ! tail -n 20 $$log | grep -q '^BENCH PASS'; then \
-		echo "FAIL lanes $(3): the workload run did not pass ($$result): $$(grep -m1 -E '^ERROR|BENCH FAIL|watchdog' $$log)"; false; \
-	elif [ -z "$$(figure mxfp8_sustained_pct)" ]; then echo "FAIL lanes $(3): no figure in $$log"; false; \
-	elif awk -v pct="$$(figure mxfp8_sustained_pct)" -v min=$(4) 'BEGIN { exit !(pct >= min) }'; then \
-		echo "pass lanes $(3): $$result"; \
-	else echo "FAIL lanes $(3): below $(4)%: $$result"; false; fi
+	case "$(4)" in *test=workload*) workload=1 ;; *) workload=0; result="$$(grep -m1 -E '^[a-z_]+: [0-9]+ cycles' $$log)" ;; esac; \
+	[ -n "$$result" ] || result="no summary line"; \
+	if [ $$status -ne 0 ] || ! tail -n 20 $$log | grep -q '^BENCH PASS' || grep -Eq '%Error|Assertion failed' $$log; then \
+		echo "FAIL lanes $(3) $(4): the run did not pass ($$result, $$seconds s): $$(grep -m1 -E '^ERROR|%Error|Assertion failed|BENCH FAIL|watchdog' $$log)"; false; \
+	elif [ $$workload -eq 0 ]; then echo "pass lanes $(3) $(4): $$result, $$seconds s"; \
+	elif [ -z "$$(figure mxfp8_sustained_pct)" ]; then echo "FAIL lanes $(3) $(4): no figure in $$log"; false; \
+	else bar=$$(awk -v min=$(5) -v lanes=$(3) -v vl=$(LANES_WORKLOAD_VL) \
+			'BEGIN { printf "%.2f", min * vl / (lanes * int((vl + lanes - 1) / lanes)) }'); \
+		if awk -v pct="$$(figure mxfp8_sustained_pct)" -v bar=$$bar 'BEGIN { exit !(pct >= bar) }'; then \
+			echo "pass lanes $(3) $(4): $$result, bar $$bar%, $$seconds s"; \
+		else echo "FAIL lanes $(3) $(4): below $$bar%: $$result, $$seconds s"; false; fi; fi
 
 check-lanes:
-	@failed=0; \
+	@test -n "$(strip $(LANES_RUNS))" || { echo "lanes: FAIL: no bench runs read from $(LANES_DESIGN)"; exit 1; }; \
+	case " $(LANES_RUNS) " in *" test=workload "*) ;; *) echo "lanes: FAIL: no workload run in $(LANES_DESIGN)"; exit 1 ;; esac; \
+	failed=0; start=$$SECONDS; \
+	for lanes in $(LANES_COUNTS); do for run in $(LANES_RUNS); do \
+		( $(call lanes_run,$(CHECKS_DIR)/lanes,rtl,$$lanes,$$run,$(LANES_MIN_PCT)) ) || failed=1; \
+	done; done; \
+	echo "lanes: $(words $(LANES_COUNTS)) lane counts, $(words $(LANES_RUNS)) runs each, $$((SECONDS - start)) s"; \
+	previous=0; rates=""; \
 	for lanes in $(LANES_COUNTS); do \
-		( $(call lanes_run,$(CHECKS_DIR)/lanes,rtl,$$lanes,$(LANES_MIN_PCT)) ) || failed=1; \
+		rate=$$(sed -n 's/^FIGURE workload_products_per_engine_cycle //p' $(CHECKS_DIR)/lanes/lanes$$lanes.test=workload.log 2>/dev/null | tail -1); \
+		if [ -z "$$rate" ]; then echo "FAIL lanes: no workload rate at $$lanes lanes"; failed=1; \
+		elif awk -v rate=$$rate -v previous=$$previous 'BEGIN { exit !(rate > previous) }'; then previous=$$rate; rates="$$rates $$lanes:$$rate"; \
+		else echo "FAIL lanes: $$rate products per engine and cycle at $$lanes lanes, not above $$previous"; failed=1; fi; \
 	done; \
+	echo "lanes: products per engine and cycle by lane count:$$rates"; \
 	if [ $$failed -eq 0 ]; then echo "lanes: PASS"; else echo "lanes: FAIL"; exit 1; fi
 
-# Each patched copy must fail at two lanes with its own message: issue held to every other
-# cycle halves the rate, and a result that never leaves stops the run.
-lanes_bugs := issue_every_other_cycle:below.85 result_withheld:did.not.pass
+# Each patched copy must fail its run at two lanes with its own message: issue held to every
+# other cycle halves the workload's rate, and a result that never leaves stops the workload
+# and the directed run.
+lanes_bugs := issue_every_other_cycle:test=workload:below.85 result_withheld:test=workload:did.not.pass \
+	result_withheld:test=directed:did.not.pass
 lanes_copy := $(CHECKS_DIR)/lanes_selftest
 
 check-lanes-selftest:
 	@failed=0; \
 	for entry in $(lanes_bugs); do \
-		bug=$${entry%%:*}; expected=$${entry#*:}; copy=$(lanes_copy)/$$bug; \
+		bug=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; expected=$${rest#*:}; copy=$(lanes_copy)/$$bug.$$run; \
 		rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && \
 		patch -s -p1 -d $$copy < tests/cases/lanes_bad/$$bug.patch || { echo "$$bug: the patch does not apply"; failed=1; continue; }; \
-		if ( $(call lanes_run,$$copy,$$copy/rtl,2,$(LANES_MIN_PCT)) ) > $$copy/check.log 2>&1; then \
-			echo "$$bug: the check passed the RTL with tests/cases/lanes_bad/$$bug.patch applied"; failed=1; \
+		if ( $(call lanes_run,$$copy,$$copy/rtl,2,$$run,$(LANES_MIN_PCT)) ) > $$copy/check.log 2>&1; then \
+			echo "$$bug $$run: the check passed the RTL with tests/cases/lanes_bad/$$bug.patch applied"; failed=1; \
 		elif grep -Eq "$$expected" $$copy/check.log; then \
-			echo "$$bug: caught: $$(grep -Eh "$$expected" $$copy/check.log | head -1)"; \
+			echo "$$bug $$run: caught: $$(grep -Eh "$$expected" $$copy/check.log | head -1)"; \
 		else \
-			cat $$copy/check.log; echo "$$bug: the check failed, but without '$$expected'"; failed=1; \
+			cat $$copy/check.log; echo "$$bug $$run: the check failed, but without '$$expected'"; failed=1; \
 		fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "lanes self-test: PASS"; else echo "lanes self-test: FAIL"; exit 1; fi
