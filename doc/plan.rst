@@ -294,7 +294,8 @@ has issued its last beat, so an instruction whose ``vd`` is its own scale regist
 scales to the end. A ``vmxdotp`` whose scale register is already in the buffer needs no port-2 read.
 A scale register named by the instruction at the head of the queue is read on port 2 as
 soon as it has no pending write, before the instruction is dispatched and ahead of its
-operand reads.
+operand reads. While a beat reads its scales, only the entries that it reads are held, so a
+fetch may replace the other entry in that cycle.
 
 Arithmetic unit and lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,6 +303,14 @@ Arithmetic unit and lanes
 The arithmetic unit processes ``LANES`` accumulator elements per cycle (a beat). At SEW = 32
 with four lanes a ``vmxdotp`` takes two beats (elements 0 to 3, then 4 to 7), and at SEW = 16
 four beats. A beat reads half a register of ``vd`` on port 0 and of ``vs2`` on port 1.
+
+Each register row holds four operand words, and four FP32 or eight BF16 accumulators, two
+words or four accumulators in each bank. Where ``LANES`` does not divide four, as with three
+lanes, a beat can run past the end of a row (elements 3 to 5 at SEW = 32). Its elements in the
+next row then lie in bank 0, and those in its first row in bank 1, so the arithmetic unit
+gives each bank a row of its own on ports 0, 1 and 2 and for its write, and the accumulator
+spacing compares both rows of a beat. At SEW = 32 with ``vl`` = 8, three lanes take three
+beats (elements 0 to 2, 3 to 5, then 6 and 7), so at most 8 of 9 lane slots carry a product.
 
 =========== ========================================================================
 Lane stage  Work
