@@ -142,6 +142,28 @@ check-fourstate-eco:
 	@$(MAKE) --no-print-directory -C $(eco_src) check-fourstate CHECKS_DIR=$(eco_checks)/fourstate \
 		FOURSTATE_ENGINE_NETLIST=$(CURDIR)/$(ECO_FOURSTATE_NETLIST)
 
+# The top keeps release 1.0's database, so its final DEF must be 1.0's byte for byte: no cell
+# added, removed or moved and no net rerouted. The sign-off's frozen check refuses a start
+# equal to the final layout, so this comparison stands in for it at the top.
+# $(call same_layout,DEF,START)
+same_layout = if cmp -s $(1) $(2); then \
+		echo "PASS top frozen: $(1) equals $(2) ($$(sha256sum < $(2) | cut -c1-16)), so no cell was added, removed or moved and no net rerouted"; \
+	else echo "FAIL top frozen: $(1) differs from $(2): $$(cmp $(1) $(2) | head -1)"; false; fi
+
+.PHONY: eco-top-frozen eco-top-frozen-selftest
+eco-top-frozen:
+	@$(call same_layout,build/eco/cluster/final.def,build/cluster/final.def)
+
+# one component moved by a site must fail
+eco-top-frozen-selftest:
+	@mkdir -p build/eco/selftest && \
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); at = text.index('PLACED (', text.index('COMPONENTS')); \
+		moved = re.sub(r'PLACED \( (\d+)', lambda found: 'PLACED ( %d' % (int(found.group(1)) + 54), text[at:], count=1); \
+		open(sys.argv[2], 'w').write(text[:at] + moved)" build/cluster/final.def build/eco/selftest/moved_cell.def && \
+	if ( $(call same_layout,build/eco/selftest/moved_cell.def,build/cluster/final.def) ); then \
+		echo "eco-top-frozen self-test: FAIL, a moved cell passed"; exit 1; \
+	else echo "eco-top-frozen self-test: PASS, a moved cell fails"; fi
+
 # The ECO keeps the engine's ports and pins, so its hand-off abstract equals release 1.0's.
 eco-abstracts:
 	@for file in engine/vpu_engine.lef cluster/vpu_cluster.lef; do \
@@ -156,7 +178,7 @@ eco-abstracts:
 # every own check on the ECO'd layouts and the patched RTL
 eco_signoff_steps := finish-engine views-engine finish-cluster views-cluster eco-release-base handoff \
 	eco-engine eco-views-engine eco-equiv signoff-engine-eco \
-	eco-cluster eco-views-cluster eco-top-netlist eco-view signoff-cluster-eco \
+	eco-cluster eco-views-cluster eco-top-netlist eco-top-frozen eco-top-frozen-selftest eco-view signoff-cluster-eco \
 	check-fourstate-eco check-scan-engine-eco check-scan-cluster-eco check-rules-engine-eco check-rules-cluster-eco \
 	check-flat-timing-eco check-targets-eco handoff-eco eco-abstracts check-abstract-tracks-eco \
 	check-handoff-integration-eco eco-pictures eco-selftest
