@@ -95,7 +95,12 @@ def signoff_report(directory, def_path):
         report = json.loads(read_text(path))
     except json.JSONDecodeError as error:
         raise Unreadable(f"{path} is not JSON ({error})")
-    recorded = report.get("inputs", {}).get(def_path)
+    inputs = report.get("inputs", {})
+    recorded = inputs.get(def_path)
+    if recorded is None:
+        # a tree of links, such as the ECO's build view, names the DEF by another path
+        wanted = os.path.realpath(def_path)
+        recorded = next((value for key, value in inputs.items() if os.path.realpath(key) == wanted), None)
     if recorded is None:
         raise Unreadable(f"{path} records no hash of {def_path}")
     if not os.path.exists(def_path) or recorded != sha256(def_path):
