@@ -5,8 +5,9 @@ The architecture plan was reviewed before design work began, against the require
 the plan alone, by working concrete cases through it. Each finding below was accepted and
 its fix is part of the specification (``plan.rst`` and ``interface.rst``). Items R12 to R15
 come from a second reading of the plan once the RTL was written; each was run on the design
-as it stood, and only R12 changed it. The last column names the test or run that covers
-each item. The probe bench (``tests/probes``, ``make check-probes``) is the testbench with
+as it stood, and only R12 changed it. Items R16 and R17 were found in the released RTL,
+by the three-lane workload and by a reading of the arithmetic unit, and release 1.1 fixes
+both as an ECO. The last column names the test or run that covers each item. The probe bench (``tests/probes``, ``make check-probes``) is the testbench with
 internal checks bound in.
 
 .. list-table::
@@ -153,3 +154,22 @@ internal checks bound in.
      - Testbench run ``latency``: scale pairs freshly loaded, never used and pushed out of
        the scale buffer, all 12 cycles from issue to the accumulator write (the limit); the
        probe bench counts the same at the register file.
+   * - R16
+     - With ``LANES`` = 3, a beat covers elements 3 to 5 at SEW = 32, which lie in two
+       rows, and reads, accumulates and writes all three at the row of element 3.
+     - high
+     - Release 1.1: each bank gets a row of its own on every port of the arithmetic unit,
+       and the accumulator spacing compares both rows of a beat (``doc/eco.rst``). With two
+       or four lanes no beat crosses a row, and the built engine is proved unchanged.
+     - ``make check-lanes-eco``: every testbench run at two, three and four lanes, with the
+       workload's rate rising with the lane count.
+   * - R17
+     - A ``vmxdotp.vf`` runs its beats with its scale in one entry of the scale buffer, and
+       the next instruction names a scale register that is not buffered while the other
+       entry is free: the fetch waits until the beats end.
+     - low
+     - Release 1.1: a beat in stage 1 holds the entry it reads, not the other one
+       (``doc/eco.rst``).
+     - Testbench run ``latency``: 24 prefetch rounds, each held to the plan's cycle count;
+       the probe bench fails on any cycle in which an entry and port 2 were free and the
+       head's scale fetch did not start.

@@ -33,7 +33,10 @@ final-signoff                    bf6e7c3   engine   7_final     +9.6      0     
 final-signoff                    bf6e7c3   engine   sign-off    +11.6     0        +13.5      0     0     4,508 cells
 final-signoff                    bf6e7c3   cluster  7_final     +19.3     0        +9.4       0     0     61,440 (with macros)
 final-signoff                    bf6e7c3   cluster  sign-off    +29.0     0        +7.5       0     0     4,825 cells
+release-1.1 (ECO stage)          4d68a8b   engine   6_eco ECO   +9.6      0        +13.6      0     0     no cell added
+release-1.1                      4d68a8b   engine   sign-off    +11.6     0        +13.5      0     0     4,508 cells
+release-1.1                      4d68a8b   cluster  sign-off    +29.0     0        +7.5       0     0     4,825 cells
 ================================ ========= ======== =========== ========= ======== ========== ===== ===========
 
 A source marked ``+`` ran on that commit with the back-end scripts that the next commits
-added. A sign-off marked ``*`` ran without the function, DRC and mutant checks. The records of the runs are in this folder, named by date; final-signoff is ``2026-12-20-closure-full-run.rst``, whose release runs on the same build also passed.
+added. A sign-off marked ``*`` ran without the function, DRC and mutant checks. The records of the runs are in this folder, named by date; final-signoff is ``2026-12-20-closure-full-run.rst``, whose release runs on the same build also passed. release-1.1 is ``2026-12-20-release-1.1-eco.rst``: the functional ECO on the 1.0 layouts, whose top keeps its 1.0 database.
