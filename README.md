@@ -149,7 +149,7 @@ read from `$FLOW_HOME/platforms/asap7`, and nothing of the kit is copied here.
 
 | Command | Does |
 |---|---|
-| `scripts/ci.sh` | the test command, in three lanes side by side (about 24 minutes): the patched sources, lock, design, bench and coverage of the ECO configurations at both levels, the top's mutants, the engine through placement, equivalence, early sign-off of both levels, the probe bench, the four-state reset check and every bench run at two, three and four lanes on release 1.1's RTL, the yield rules against the kit, floorplan and scan targets, and each own check on its bad cases |
+| `scripts/ci.sh` | the test command, in three lanes side by side (21 minutes on ffe3499): the patched sources, lock, design, bench and coverage of the ECO configurations at both levels, the top's mutants, the engine through placement, equivalence, early sign-off of both levels, the probe bench, the four-state reset check and every bench run at two, three and four lanes on release 1.1's RTL, the yield rules against the kit, floorplan and scan targets, and each own check on its bad cases |
 | `make signoff` | the 1.0 databases of both levels from the sources, release 1.1's ECO on them, `signoff run` on each ECO configuration, the own checks on the ECO'd build and the patched RTL and the hand-off views of both releases, failing at the end with the list of what failed; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make finish-engine views-engine`, `make finish-cluster views-cluster` | a level of release 1.0 to GDS and the views the top reads |
 | `make eco-sources eco-engine eco-views-engine eco-cluster eco-views-cluster` | release 1.1's patched sources and ECO'd levels (`doc/eco.rst`) |
