@@ -81,24 +81,18 @@ Sign-off
 limits of their level unchanged. Their design files name the patched RTL and bench, and
 ``files.synth`` is the patched RTL synthesized by the flow's script.
 
-========== =============================================== ====================================
-Level      ``[frozen]`` keeps, from the 1.0 DEF            Own targets
-========== =============================================== ====================================
-engine     ports, pins, pin order, outline, clock tree,    no cell added, removed, resized or
-           placement, base layers; the wiring on M7 to M9  moved; at most four nets rerouted,
-           and the V6 to V8 vias                           the four whose pins were reconnected
-top        ports, netlist, clock tree, placement, base     no cell added, removed or moved; no
-           layers, pins, pin order, outline; every metal   net rerouted
-           and via layer
-========== =============================================== ====================================
+The engine's configuration holds a ``[frozen]`` table against the 1.0 DEF, which keeps its
+ports, pins, pin order, outline, clock tree, placement and base layers, with the wiring on
+M7 to M9 and the V6 to V8 vias. Its own targets allow no cell added, removed, resized or
+moved, and at most four nets rerouted, the four whose pins were reconnected. The engine's M1
+is not held, because the rerouted nets reach their cells' pins there.
 
-The engine's M1 is not held, because the rerouted nets reach their cells' pins there. The
-top's levels check reads the engine's ECO sign-off by the ``report`` of its engine macro.
-
-The top's final DEF is release 1.0's byte for byte, and the sign-off's frozen check refuses a
-start that equals the final layout, so at the top that check cannot run and stands open in
-``signoff/pending``. ``make eco-top-frozen`` compares the two DEF files in its place, and its
-self-test moves one cell by a site and must fail.
+The ECO does not touch the top. Its database and DEF are release 1.0's, reused as they are,
+and only the engine's GDS and views are new, so the top's configuration has no frozen table
+and no goals on cells or nets. ``make eco-top-frozen`` asserts before the GDS merge that the
+top's final DEF is release 1.0's byte for byte, and its self-test moves one cell by a site
+and must fail. The top's levels check reads the engine's ECO sign-off by the ``report`` of
+its engine macro.
 
 The equivalence tool proves the row-crossing patch alone, but found no relation between the
 registers of the ECO'd netlist and the whole patch within its budget, with the synthesis
@@ -124,7 +118,7 @@ Target                             Does
 ``make eco-engine eco-cluster``    the ECO'd GDS of each level, ``eco-views-engine`` and
                                    ``eco-views-cluster`` their views
 ``make eco-equiv``                 the two proofs of the row-crossing patch
-``make eco-top-frozen``            the top's final DEF against release 1.0's
+``make eco-top-frozen``            asserts that the top's final DEF is release 1.0's
 ``make signoff-engine-eco``        ``signoff run`` on an ECO'd level, ``signoff-cluster-eco`` too
 ``make handoff-eco``               the hand-off views of release 1.1 in ``build/eco/handoff``;
                                    ``eco-abstracts`` compares their LEF files with 1.0's

@@ -84,7 +84,7 @@ $(eco_engine_views)/lef_compare.txt: $(eco_engine_views)/vpu_engine.lef eco/comp
 	python3 eco/compare_lef.py build/engine/views/vpu_engine.lef $< > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@; cat $@
 
-# top: 1.0's database and DEF as they are, merged with the ECO'd engine's GDS and timed with
+# top: 1.0's database and DEF as they are (asserted before the merge), merged with the ECO'd engine's GDS and timed with
 # its views, which stand in for 1.0's in the top's settings
 eco_cluster_lefs := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(eco_engine_views)/vpu_engine.lef
 eco_cluster_env = BUILD_DIR=$(eco_cluster_dir) $(subst $(cluster_engine_views)/,$(eco_engine_views)/,$(cluster_backend_env))
@@ -104,6 +104,7 @@ eco_cluster_gds_cells = $(foreach flavour,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asa
 
 $(eco_cluster_dir)/final.gds: $(eco_cluster_dir)/final.def $(eco_engine_dir)/final.gds $(eco_engine_views)/lef_compare.txt \
 		flow/gds_merge.py
+	@$(call same_layout,$<,build/cluster/final.def)
 	klayout -zz -r flow/gds_merge.py -rd def_file=$< -rd out_file=$@ \
 		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(eco_cluster_gds_lefs)" \
 		-rd gds_files="$(eco_cluster_gds_cells)" -rd black_boxes='fakeram_.*|fakeregfile_.*' > $(eco_cluster_dir)/gds_merge.log 2>&1 \

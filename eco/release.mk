@@ -142,13 +142,13 @@ check-fourstate-eco:
 	@$(MAKE) --no-print-directory -C $(eco_src) check-fourstate CHECKS_DIR=$(eco_checks)/fourstate \
 		FOURSTATE_ENGINE_NETLIST=$(CURDIR)/$(ECO_FOURSTATE_NETLIST)
 
-# The top keeps release 1.0's database, so its final DEF must be 1.0's byte for byte: no cell
-# added, removed or moved and no net rerouted. The sign-off's frozen check refuses a start
-# equal to the final layout, so this comparison stands in for it at the top.
+# The ECO does not touch the top: its 1.0 database and DEF are reused as they are, and only
+# the engine's GDS and views are new. Before the GDS merge, this step asserts that the top's
+# final DEF is release 1.0's byte for byte.
 # $(call same_layout,DEF,START)
 same_layout = if cmp -s $(1) $(2); then \
-		echo "PASS top frozen: $(1) equals $(2) ($$(sha256sum < $(2) | cut -c1-16)), so no cell was added, removed or moved and no net rerouted"; \
-	else echo "FAIL top frozen: $(1) differs from $(2): $$(cmp $(1) $(2) | head -1)"; false; fi
+		echo "PASS top unchanged: $(1) equals $(2) ($$(sha256sum < $(2) | cut -c1-16)), release 1.0's database"; \
+	else echo "FAIL top unchanged: $(1) differs from $(2): $$(cmp $(1) $(2) | head -1)"; false; fi
 
 .PHONY: eco-top-frozen eco-top-frozen-selftest
 eco-top-frozen:

@@ -1,35 +1,13 @@
 include = "signoff/vpu_cluster.limits.toml"
 design = "designs/vpu_cluster_eco.json"
 
-# The top of release 1.1: its netlist and layout are those of 1.0, and only the engine's
+# The top of release 1.1. The ECO does not touch the top, whose database is reused as it
+# is, so this level has no frozen table and no goals on cells or nets; only the engine's
 # views and GDS come from the engine's ECO.
 [files]
 synth = "build/eco/cluster/synth.v"
 def = "build/eco/cluster/final.def"
 gds = "build/eco/cluster/final.gds"
-
-[frozen]
-start = "build/cluster/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "the engine's ECO changes no port or pin of its abstract, so the top is not placed or routed again"
-
-# nothing of the top changes
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
 
 [[allow]]
 what = "unread_input"

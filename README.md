@@ -26,10 +26,13 @@ its layout and shown up to M4 (`make eco-pictures`, run `release-1.1` on 4d68a8b
 
 ![The ECO'd engine with the ECO's cells and nets marked](doc/images/vpu_engine_eco.png) ![The ECO's cells and nets, M1 to M4](doc/images/vpu_engine_eco_detail.png)
 
-**Release 1.1: a functional ECO on release 1.0's layouts.** The engine is signed off; the
-top is not signed off by the command, on a fault of the command (below). `make signoff` ran
-from a clean checkout of 4d68a8b (`SIGNOFF_FLAGS=--record`, run `release-1.1`, record
-`runs/2026-12-20-release-1.1-eco.rst`). It rebuilt both 1.0 databases with release 1.0's GDS
+**Release 1.1: a functional ECO on release 1.0's layouts.** The engine is signed off. The
+top's configuration no longer holds a frozen table: the ECO does not touch the top, whose
+database is reused as it is, and the sign-off rightly refuses to compare a layout with
+itself. The verdicts below come from run `release-1.1` on 4d68a8b, made while the top's
+configuration still held that table, and a new clean run of `make signoff` on the corrected
+configuration is open. That run (`SIGNOFF_FLAGS=--record`, record
+`runs/2026-12-20-release-1.1-eco.rst`) rebuilt both 1.0 databases with release 1.0's GDS
 checksums, applied the ECO (`doc/eco.rst`), ran the ECO sign-off configurations
 `signoff/vpu_engine_eco.toml` and `signoff/vpu_cluster_eco.toml`, and ran every own check on
 the ECO'd layouts and the patched RTL.
@@ -37,20 +40,16 @@ the ECO'd layouts and the patched RTL.
 | Configuration | `make signoff` run | `signoff run --release` on the same build |
 |---|---|---|
 | `vpu_engine_eco` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed, record 47 of 47 |
-| `vpu_cluster_eco` | SIGNOFF FAIL, 27 passed; frozen and goals cannot run | SIGNOFF FAIL, 29 passed, record 48 of 48; frozen and goals cannot run |
+| `vpu_cluster_eco` | SIGNOFF FAIL, 27 passed; frozen and goals could not run | SIGNOFF FAIL, 29 passed, record 48 of 48; frozen and goals could not run |
 
-The top's frozen check cannot run because the sign-off refuses a start that equals the final
-layout, and the ECO keeps the top's DEF byte for byte; its four goals on cells and nets take
-their figures from that check. The five items stand in `signoff/pending` as `tool:` rows,
-but the command reports them as errors, which the pending list does not cover.
-`make eco-top-frozen` stands in (PASS). The run's last line was `make signoff: FAIL:
-eco-equiv signoff-cluster-eco check-targets-eco`: besides the top, the equivalence step held
-a proof that the equivalence tool leaves inconclusive (taken out in fcdbe60; the
-row-crossing proofs pass), and check-targets could not read the ECO's runs through the build
-view (mended in ffe3499, then 16 of 16 on the same build). Later commits change no layout.
-Release 1.0 stays signed off as recorded in `runs/2026-12-20-closure-full-run.rst`, by the
-configurations `signoff/vpu_engine.toml` and `signoff/vpu_cluster.toml`, which `make signoff`
-no longer runs. The figures below come from run `release-1.1` unless a row names another.
+The run's last line was `make signoff: FAIL: eco-equiv signoff-cluster-eco
+check-targets-eco`: besides the top's frozen table, the equivalence step held a proof that
+the equivalence tool leaves inconclusive (taken out in fcdbe60; the row-crossing proofs
+pass), and check-targets could not read the ECO's runs through the build view (mended in
+ffe3499, then 16 of 16 on the same build). Later commits change no layout. Release 1.0 stays
+signed off as recorded in `runs/2026-12-20-closure-full-run.rst`, by the configurations
+`signoff/vpu_engine.toml` and `signoff/vpu_cluster.toml`, which `make signoff` no longer
+runs. The figures below come from run `release-1.1` unless a row names another.
 
 ## Targets and results
 
@@ -64,7 +63,7 @@ no longer runs. The figures below come from run `release-1.1` unless a row names
 | L1 load to register write | <= 10 cycles | at most 10 | bench `test=latency` |
 | Engine cells | about 24,000 (LANES 2 to 4) | 28,875 synthesized from the patched RTL at LANES = 2; 32,103 placed, as in 1.0 | engine ECO sign-off |
 | ECO: engine cells and nets | no cell added, removed, resized or moved; at most the four reconnected nets rerouted | 0, 0, 0, 0; 4 nets rerouted, 0 other nets changed, 0 router markers | engine ECO sign-off (frozen, goals) |
-| ECO: top | 1.0's database unchanged | final DEF equal to 1.0's byte for byte | `make eco-top-frozen` (the sign-off's frozen check cannot run, see below) |
+| ECO: top | 1.0's database reused as it is | final DEF equal to 1.0's byte for byte | `make eco-top-frozen`, before the top's GDS merge |
 | Engine utilization, aspect | 52%, <= 1.5 | 52.5% after the scan swap; 89.7 x 125.6 um, 1.40 | check-floorplan-engine (placement kept from 1.0) |
 | Top outline | 1.25:1, channels <= 12 um | 347.6 x 278.6 um (1.247), 11.86 um | check-floorplan-cluster |
 | SLVT share | <= 32% of cells | 0% at both levels (32,103 and 35,626 cells) | check-targets-eco |
@@ -85,8 +84,8 @@ figure that includes them (timing through a macro, power, drop) is an estimate.
 
 Release 1.1 (run `release-1.1` on 4d68a8b):
 - `vpu_engine_eco`, SIGNOFF PASS in the run and in its release run (30 passed, record 47
-  of 47); `vpu_cluster_eco` passes every other check (29 passed in the release run, levels
-  on the engine's ECO run included), and its frozen check and goals are open (below);
+  of 47); `vpu_cluster_eco` passed every check but the frozen table that it no longer holds
+  (29 passed in the release run, levels on the engine's ECO run included);
 - the ECO: RTL and bench patches in `eco/`, the row-crossing patch proved equal at two lanes
   to the 1.0 engine netlists after synthesis and after routing, the top's netlist unchanged,
   four pins reconnected on the routed engine with only their nets rerouted, and the top's
@@ -98,16 +97,11 @@ Release 1.1 (run `release-1.1` on 4d68a8b):
   bad cases: four-state reset, scan shift through every chain of both levels, routed-database
   yield rules, flat timing across the hierarchy, the probe bench, every bench run at two,
   three and four lanes, the abstracts' reserved tracks and the integration session, the
-  top's DEF against 1.0's, the ECO's change list, and the targets the sign-off does not
+  assertion that the top's DEF is 1.0's, the ECO's change list, and the targets the sign-off does not
   measure.
 
-Open, in `signoff/pending`:
-- `vpu_cluster_eco`, frozen (a `tool:` row): the sign-off refuses a `[frozen]` start that
-  equals the final layout, and the ECO keeps the top's 1.0 DEF byte for byte. `make
-  eco-top-frozen` compares them in its place. The four goals on cells added, removed and
-  moved and nets rerouted take their figures from that check and stand open with it. The
-  command reports both as errors, which the pending list does not cover, so
-  `vpu_cluster_eco` ends SIGNOFF FAIL in every run and is not signed off.
+Open: `signoff/pending` is empty. One clean run of `make signoff` on the corrected top
+configuration, with the release runs of both levels on its build, has yet to be recorded.
 
 Known weaknesses, not on the open list:
 - The equivalence tool proves the row-crossing patch alone with the 1.0 netlists but found
