@@ -238,13 +238,13 @@ module vpu_engine #(
 
     // register file
     wire         read0_enable;
-    wire [5:0]   read0_row;
+    wire [11:0]  read0_row;
     wire [127:0] read0_data;
     wire         read1_enable;
-    wire [5:0]   read1_row;
+    wire [11:0]  read1_row;
     wire [127:0] read1_data;
     wire         arith_read2_request;
-    wire [5:0]   arith_read2_row;
+    wire [11:0]  arith_read2_row;
     wire         lsu_read2_request;
     wire [5:0]   lsu_read2_row;
     wire         lsu_read2_grant;
@@ -253,7 +253,7 @@ module vpu_engine #(
     wire         slide_read2_grant;
     wire [127:0] read2_data;
     wire [1:0]   arith_write_enable;
-    wire [5:0]   arith_write_row;
+    wire [11:0]  arith_write_row;
     wire [127:0] arith_write_data;
     wire [127:0] arith_write_mask;
     wire         lsu_slot;

@@ -4,14 +4,14 @@ module vpu_regfile (
     output reg          sweep_busy,
 
     input  wire         read0_enable,
-    input  wire [5:0]   read0_row,
+    input  wire [11:0]  read0_row,
     output wire [127:0] read0_data,
     input  wire         read1_enable,
-    input  wire [5:0]   read1_row,
+    input  wire [11:0]  read1_row,
     output wire [127:0] read1_data,
 
     input  wire         arith_read2_request,
-    input  wire [5:0]   arith_read2_row,
+    input  wire [11:0]  arith_read2_row,
     input  wire         lsu_read2_request,
     input  wire [5:0]   lsu_read2_row,
     output wire         lsu_read2_grant,
@@ -21,7 +21,7 @@ module vpu_regfile (
     output wire [127:0] read2_data,
 
     input  wire [1:0]   arith_write_enable,
-    input  wire [5:0]   arith_write_row,
+    input  wire [11:0]  arith_write_row,
     input  wire [127:0] arith_write_data,
     input  wire [127:0] arith_write_mask,
     input  wire         slide_slot,
@@ -66,8 +66,9 @@ module vpu_regfile (
     assign slide_read2_grant = slide_read2_request & ~arith_read2_request & ~lsu_read2_request;
 
     wire read2_enable = arith_read2_request | lsu_read2_request | slide_read2_request;
-    wire [5:0] read2_row = arith_read2_request ? arith_read2_row :
-                           lsu_read2_request ? lsu_read2_row : slide_read2_row;
+    // the arithmetic unit's rows are per bank, the other units read one row in both
+    wire [11:0] read2_row = arith_read2_request ? arith_read2_row :
+                            lsu_read2_request ? {2{lsu_read2_row}} : {2{slide_read2_row}};
 
     // write arbitration per bank
     wire [1:0] slide_has;
@@ -119,7 +120,7 @@ module vpu_regfile (
 
             wire write_enable = sweep_busy | arith_write_enable[b] | lsu_takes[b] | slide_takes[b];
             wire [5:0] write_row = sweep_busy ? sweep_row :
-                                   arith_write_enable[b] ? arith_write_row :
+                                   arith_write_enable[b] ? arith_write_row[6*b +: 6] :
                                    lsu_takes[b] ? lsu_row : slide_word_row;
             wire [63:0] write_data = sweep_busy ? 64'd0 :
                                      arith_write_enable[b] ? arith_write_data[64*b +: 64] :
@@ -134,7 +135,7 @@ module vpu_regfile (
             wire [63:0] copy_data [0:2];
             for (c = 0; c < 3; c = c + 1) begin : g_copy
                 wire read_enable = (c == 0) ? read0_enable : (c == 1) ? read1_enable : read2_enable;
-                wire [5:0] read_row = (c == 0) ? read0_row : (c == 1) ? read1_row : read2_row;
+                wire [5:0] read_row = (c == 0) ? read0_row[6*b +: 6] : (c == 1) ? read1_row[6*b +: 6] : read2_row[6*b +: 6];
                 vpu_regfile_macro u_macro (
                     .clk          (clk),
                     .read_enable  (read_enable),

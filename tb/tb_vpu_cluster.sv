@@ -1053,6 +1053,38 @@ module tb_vpu_cluster;
     dump(engine);
   endtask
 
+  // Infinite accumulators in every element, so that each lane of each engine sees them. An
+  // infinity plus a finite dot product of the other sign stays that infinity. The dot
+  // products here are -2^127 and +2^127, so an infinity read as 2^128 would give 2^127 or an
+  // infinity of the wrong sign.
+  task automatic directed_infinite_accumulators(int engine);
+    issue(engine, enc_csr(5, 0, 0, CSR_VMXFMT));
+    issue(engine, enc_vsetivli(0, 8, 32));
+    issue(engine, enc_vmv_v_x(8), 32'h7f80_0000);
+    issue(engine, enc_vmv_v_x(9), 32'hff80_0000);
+    issue(engine, enc_vmv_v_x(10), 32'hb8b8_b8b8);
+    issue(engine, enc_vmv_v_x(11), 32'h3838_3838);
+    issue(engine, enc_vmv_v_x(12), 32'hbdbd_bdbd);
+    issue(engine, enc_vmv_v_x(13), 32'hbebe_bebe);
+    issue(engine, enc_vmxdotp(1, 0, 8, 0, 10, 12), 32'h3838_3838, 190);
+    issue(engine, enc_vmxdotp(1, 0, 9, 0, 11, 12), 32'h3838_3838, 190);
+    issue(engine, enc_vmv_x_s(1, 8));
+    issue(engine, enc_vmv_x_s(1, 9));
+    issue(engine, enc_vmv_v_x(16), 32'h7f80_0000);
+    issue(engine, enc_vmv_v_x(17), 32'hff80_0000);
+    issue(engine, enc_vmxdotp(0, 0, 16, 11, 10, 12));
+    issue(engine, enc_vmxdotp(0, 0, 17, 11, 11, 12));
+
+    // BF16: the upper register of the pair holds +1.0, so both signs meet both infinities
+    issue(engine, enc_vsetivli(0, 16, 16));
+    issue(engine, enc_vmv_v_x(14), 32'h7f80);
+    issue(engine, enc_vmv_v_x(15), 32'hff80);
+    issue(engine, enc_vmxdotp(3, 0, 14, 0, 10, 12), 32'h3838_3838, 190);
+    issue(engine, enc_vmxdotp(3, 0, 15, 0, 10, 12), 32'h3838_3838, 190);
+    issue(engine, enc_vmv_x_s(1, 14));
+    dump(engine);
+  endtask
+
   task automatic run_directed();
     load_numeric();
     for (int e = 0; e < ENGINES; e++) l1_fill(region_base(e), DUMP_OFFSET);
@@ -1071,6 +1103,7 @@ module tb_vpu_cluster;
           directed_scale_buffer(engine);
           directed_scale_misses(engine);
           directed_numeric(engine);
+          directed_infinite_accumulators(engine);
           threads_done++;
         end
       join_none
@@ -2182,10 +2215,68 @@ module tb_vpu_cluster;
     issue(0, enc_vsetivli(0, lanes, 32));
   endtask
 
+  // A .vf whose scale register is buffered runs its beats while the next vmxdotp names one
+  // that is not, and the other entry holds a register that nothing uses. The second one's
+  // scales must be read as soon as it reaches the head, so its first beat follows the last
+  // beat of the first, or its own latency from issue, whichever is later. The second one is
+  // a .vf (rounds 0 to 11) or a .vv whose upper scale is the buffered one (rounds 12 to 23).
+  // Each group places the buffered register in entry 1 and then in entry 0, and issues the
+  // second one 1 to 6 cycles behind the first. Either form reads one scale register at the
+  // head, so both take the .vf's latency from their own issue.
+  localparam int PREFETCH_ROUNDS = 24;
+
+  task automatic scale_prefetch_rounds(output int measured [PREFETCH_ROUNDS], output int expected [PREFETCH_ROUNDS]);
+    int beats;
+    int first_write;
+    beats = (8 + lanes - 1) / lanes;
+    for (int round = 0; round < PREFETCH_ROUNDS; round++) begin
+      bit pair;
+      int target;
+      int gap;
+      pair = round >= 12;
+      target = (round / 6) % 2;
+      gap = round % 6 + 1;
+
+      // entry 0 gets the first fetch after the writes drop both
+      issue(0, enc_vsetivli(0, 8, 32));
+      for (int r = 20; r < 26; r++) issue(0, enc_vmv_v_x(r), 32'h3f80_3f80 + 32'(r));
+      issue(0, enc_vmxdotp(1, 0, 10, 0, 2, target == 0 ? 20 : 23), 32'h3838_3838, 127);
+      issue(0, enc_vmxdotp(1, 0, 11, 0, 2, target == 0 ? 23 : 20), 32'h3838_3838, 127);
+      issue(0, enc_vmv_x_s(1, 11));
+      wait_quiet(0);
+      wait_cycles(30);
+
+      core0.issue_cycles.delete();
+      core0.result_cycles.delete();
+      core0.log_cycles = 1;
+      issue(0, enc_vmxdotp(1, 0, 12, 0, 2, 23), 32'h3838_3838, 127);
+      wait_cycles(gap);
+      if (pair) issue(0, enc_vmxdotp(0, 0, 13, 1, 3, 22));
+      else issue(0, enc_vmxdotp(1, 0, 13, 0, 3, 24), 32'h3838_3838, 126);
+      issue(0, enc_vmv_x_s(1, 13));
+      wait_quiet(0);
+      core0.log_cycles = 0;
+
+      first_write = int'(core0.issue_cycles[0]) + LATENCY_VF - ARITH_READ_PATH + beats;
+      if (first_write < int'(core0.issue_cycles[1]) + LATENCY_VF - ARITH_READ_PATH)
+        first_write = int'(core0.issue_cycles[1]) + LATENCY_VF - ARITH_READ_PATH;
+      expected[round] = first_write + beats - 1 + ARITH_READ_PATH - int'(core0.issue_cycles[0]);
+      measured[round] = int'(core0.result_cycles[0] - core0.issue_cycles[0]);
+      $display("latency: scale prefetch round %0d, %s %0d cycles behind the .vf, fetch into entry %0d: %0d cycles, expected %0d",
+               round, pair ? ".vv" : ".vf", int'(core0.issue_cycles[1] - core0.issue_cycles[0]), target, measured[round],
+               expected[round]);
+    end
+    issue(0, enc_vsetivli(0, lanes, 32));
+  endtask
+
   task automatic run_latency();
     int latency;
     int slot_cycles [3];
     int entry_cycles [2];
+    int prefetch_cycles [PREFETCH_ROUNDS];
+    int prefetch_expected [PREFETCH_ROUNDS];
+    int lost_total;
+    int lost_worst;
     int worst_vf;
     int worst_vv;
     int best_vf;
@@ -2203,6 +2294,7 @@ module tb_vpu_cluster;
     for (int r = 1; r < 8; r++) issue(0, enc_load(r, 32, 0), 32'(64 * r));
     issue(0, enc_vsetivli(0, lanes, 32));
     scale_entry_rounds(entry_cycles);
+    scale_prefetch_rounds(prefetch_cycles, prefetch_expected);
     slot_rounds(slot_cycles);
     $display("FIGURE latency_slot_stream_cycles %0d", slot_cycles[1]);
     $display("FIGURE latency_slot_load_cycles %0d", slot_cycles[2]);
@@ -2214,6 +2306,20 @@ module tb_vpu_cluster;
     if (entry_cycles[0] != entry_cycles[1])
       fail($sformatf("a .vv with one scale buffered takes %0d cycles with the other fetched into entry 0, %0d into entry 1",
                      entry_cycles[0], entry_cycles[1]));
+    lost_total = 0;
+    lost_worst = 0;
+    foreach (prefetch_cycles[round]) begin
+      lost_total += prefetch_cycles[round] - prefetch_expected[round];
+      if (prefetch_cycles[round] - prefetch_expected[round] > lost_worst)
+        lost_worst = prefetch_cycles[round] - prefetch_expected[round];
+    end
+    $display("FIGURE latency_scale_prefetch_lost_cycles %0d", lost_total);
+    $display("FIGURE latency_scale_prefetch_worst_lost_cycles %0d", lost_worst);
+    foreach (prefetch_cycles[round]) begin
+      if (prefetch_cycles[round] != prefetch_expected[round])
+        fail($sformatf("scale prefetch round %0d: vmv.x.s result %0d cycles after the first vmxdotp, expected %0d",
+                       round, prefetch_cycles[round], prefetch_expected[round]));
+    end
     worst_vf = 0;
     worst_vv = 0;
     best_vf = 1000;

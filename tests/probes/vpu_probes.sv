@@ -271,3 +271,102 @@ module vpu_gate_probe (
 endmodule
 
 bind clock_gate vpu_gate_probe gate_probe (.*);
+
+// An entry is free unless it is filling, holds a scale register that an instruction in the
+// queue still needs, or is read by the beat in stage 1. The queue's misses are fetched first,
+// then the head's where the arithmetic unit does not read port 2 itself. A cycle in which
+// such a fetch could start and none does is lost.
+module vpu_scale_fetch_probe (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       head_miss_a,
+  input logic       head_miss_b,
+  input logic [1:0] head_ref,
+  input logic       q0_needs,
+  input logic       q1_needs,
+  input logic       q0_miss_a,
+  input logic       q0_miss_b,
+  input logic       q1_miss_a,
+  input logic       q1_miss_b,
+  input logic [4:0] q0_scale_a,
+  input logic [4:0] q0_scale_b,
+  input logic [4:0] q1_scale_a,
+  input logic [4:0] q1_scale_b,
+  input logic       queue_scalar [0:1],
+  input logic [1:0] entry_valid,
+  input logic [1:0] entry_fill,
+  input logic [4:0] scale_tag [0:1],
+  input logic       stage_valid [1:7],
+  input logic       stage_scalar,
+  input logic       stage_entry_a,
+  input logic       stage_entry_b,
+  input logic       issue,
+  input logic       needs_read2,
+  input logic       fetch,
+  input logic [4:0] fetch_register
+);
+
+  int engine = -1;
+  int lost = 0;
+  int held = 0;
+  int messages = 0;
+  int edges = 0;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 8 < path.len(); i++)
+      if (path.substr(i, i + 7) == "u_engine") engine = path.getc(i + 8) - "0";
+  end
+
+  function automatic void held_fetch(string outcome);
+    lost += held;
+    if (messages < 5)
+      tb_vpu_cluster.probes.fail($sformatf("engine %0d: %s, after %0d cycles in which an entry and port 2 were free",
+                                           engine, outcome, held));
+    messages++;
+    held = 0;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [1:0] q0_uses;
+    logic [1:0] q1_uses;
+    logic [1:0] stage_uses;
+    logic [1:0] free_q0;
+    logic [1:0] free_q1;
+    logic [1:0] free_head;
+    logic could;
+    logic wanted;
+    edges++;
+    for (int k = 0; k < 2; k++) begin
+      q0_uses[k] = entry_valid[k] & q0_needs & ((~queue_scalar[0] & (scale_tag[k] == q0_scale_a)) | (scale_tag[k] == q0_scale_b));
+      q1_uses[k] = entry_valid[k] & q1_needs & ((~queue_scalar[1] & (scale_tag[k] == q1_scale_a)) | (scale_tag[k] == q1_scale_b));
+      stage_uses[k] = entry_valid[k] & stage_valid[1] & ((~stage_scalar & (stage_entry_a == k[0])) | (stage_entry_b == k[0]));
+    end
+    free_q0 = ~entry_fill & ~(q0_uses | stage_uses);
+    free_q1 = free_q0 & ~q1_uses;
+    free_head = free_q1 & ~head_ref;
+    could = ((q0_miss_a | q0_miss_b) & (|free_q0)) | ((q1_miss_a | q1_miss_b) & (|free_q1)) |
+            ((head_miss_a | head_miss_b) & (|free_head) & ~(issue & needs_read2));
+    wanted = q0_miss_a | q0_miss_b | q1_miss_a | q1_miss_b | head_miss_a | head_miss_b;
+    if (rst_n !== 1'b1) begin
+      held = 0;
+    end else if (fetch) begin
+      if (engine == 0 && tb_vpu_cluster.test_name == "latency")
+        $display("probe: engine 0 scale fetch of v%0d on port 2 at edge %0d, %0d cycles after the first it could",
+                 fetch_register, edges, held);
+      if (held > 0) held_fetch($sformatf("scale fetch of v%0d on port 2 at edge %0d", fetch_register, edges));
+    end else if (could) begin
+      held++;
+    end else if (!wanted && held > 0) begin
+      held_fetch($sformatf("no scale fetch by edge %0d, where no instruction misses any more", edges));
+    end
+  end
+
+  final begin
+    if (engine >= 0 && lost > 0) $display("probes: engine %0d held scale fetches for %0d cycles", engine, lost);
+  end
+
+endmodule
+
+bind vpu_arith vpu_scale_fetch_probe scale_fetch_probe (.*);
