@@ -88,10 +88,10 @@ scan_shift = mkdir -p $(5) && \
 		test $$status -eq 0 && grep -q '^scan shift: PASS' $(5)/sim.log; }
 
 SCAN_SEED ?= 1
-SCAN_ENGINE_NETLIST ?= build/engine/4_place.v
-SCAN_ENGINE_CHAINS ?= build/engine/scan_chains.txt
-SCAN_CLUSTER_NETLIST ?= build/cluster/4_place.v
-SCAN_CLUSTER_CHAINS ?= build/cluster/scan_chains.txt
+SCAN_ENGINE_NETLIST ?= $(CHECK_BUILD)/engine/views/vpu_engine.v
+SCAN_ENGINE_CHAINS ?= $(CHECK_BUILD)/engine/scan_chains.txt
+SCAN_CLUSTER_NETLIST ?= $(CHECK_BUILD)/cluster/views/vpu_cluster.v
+SCAN_CLUSTER_CHAINS ?= $(CHECK_BUILD)/cluster/scan_chains.txt
 
 check-scan-engine:
 	$(call scan_shift,vpu_engine,$(SCAN_ENGINE_NETLIST),$(SCAN_ENGINE_CHAINS),0-19,$(CHECKS_DIR)/scan_engine,models/fakeregfile_64x64.v)
@@ -167,15 +167,13 @@ check-probes:
 # every clock gate held open, bank gates open without an access, engine root gates open
 # whenever the engine is out of reset, and a beat that holds the scale entry it does not
 # read. The slice case runs at seed 3, because at seed 1 no engine is ready at the edge where
-# the top's logic enters reset, so only the bench's own ready check fails there. The last case
-# undoes a fix of release 1.1, so it is taken only where its patch stands, in the patched copy
-# of the project that eco/release.mk builds.
+# the top's logic enters reset, so only the bench's own ready check fails there.
 probe_bugs := store_fence_removed:store_fence:1:stores.are.not.in.the.banks \
 	slice_block_removed:core_reset:3:accepted.at.the.pins.while \
 	clock_gate_open:idle:1:open.at.an.edge.where.its.enable.was.0 \
 	bank_gate_open:idle:1:L1.bank.[0-9]+.clock.open \
 	root_gate_inverted_reset:idle:1:root.clock.open.at.an.edge.after.which.the.engine.is.idle \
-	$(if $(wildcard tests/probes/scale_mark_reversed.patch),scale_mark_reversed:latency:1:cycles.in.which.an.entry.and.port.2.were.free)
+	scale_mark_reversed:latency:1:cycles.in.which.an.entry.and.port.2.were.free
 probe_copy := $(CHECKS_DIR)/probes_selftest
 
 check-probes-selftest:
