@@ -1,5 +1,4 @@
-# The own checks, the pictures and the hand-off read the routed levels from here. The ECO of
-# release 1.1 points it at a tree of its own (eco/release.mk).
+# The own checks, the pictures and the hand-off read the routed levels from here.
 CHECK_BUILD ?= build
 
 include tools/tools.mk
@@ -125,7 +124,6 @@ $(eval $(call level_rules,cluster))
 include flow/backend.mk
 include flow/cluster.mk
 include eco/eco.mk
-include eco/release.mk
 
 # engine views for the top
 build/engine/vpu_engine.lef: build/engine/4_place.odb flow/engine/abstract.tcl
@@ -179,22 +177,24 @@ check-floorplan-engine: build/engine/4_place.odb
 check-floorplan-selftest:
 	scripts/check_floorplan_selftest.sh
 
-# Every level from the sources to GDS, release 1.1's ECO on both with the sign-off of each
-# ECO'd level, and the own checks, in order (eco/release.mk). The floorplan checks read the
-# 1.0 placement, which the ECO keeps. The run goes on past a failed check and fails at the end,
-# listing what failed (outside CI). SIGNOFF_FLAGS passes options to each sign-off run: --record
-# after a change that moves the recorded figures, --release for a release.
+# Every level from the sources to GDS with its sign-off, and the own checks, in order. The run
+# goes on past a failed check and fails at the end, listing what failed (outside CI).
+# SIGNOFF_FLAGS passes options to each sign-off run: --record after a change that moves the
+# recorded figures, --release for a release.
 SIGNOFF_FLAGS ?=
-signoff_steps = $(eco_signoff_steps) check-floorplan-engine check-floorplan-cluster check-rule-restrictions
-signoff_needed = $(eco_signoff_needed)
+signoff_steps := finish-engine views-engine signoff-engine check-scan-engine check-rules-engine \
+	check-floorplan-engine finish-cluster views-cluster signoff-cluster check-scan-cluster \
+	check-rules-cluster check-floorplan-cluster check-flat-timing check-targets \
+	check-rule-restrictions handoff check-abstract-tracks check-handoff-integration pictures
+signoff_needed := finish-engine views-engine finish-cluster views-cluster
 
 # The RTL benches need no layout and run beside the levels.
-signoff_rtl_steps = $(eco_signoff_rtl_steps)
+signoff_rtl_steps := check-fourstate check-probes check-lanes check-probes-selftest check-lanes-selftest \
+	check-fourstate-selftest
 
 .PHONY: signoff
 signoff:
 	@mkdir -p build/signoff; failed=""; \
-	$(MAKE) --no-print-directory eco-sources > build/signoff/make_eco-sources.log 2>&1 || { tail -5 build/signoff/make_eco-sources.log; exit 1; }; \
 	for step in $(signoff_rtl_steps); do \
 		$(MAKE) --no-print-directory $$step > build/signoff/make_$$step.log 2>&1; echo $$? > build/signoff/make_$$step.status; \
 	done & rtl_benches=$$!; \

@@ -1,7 +1,8 @@
-# release 1.1, a functional ECO on release 1.0's routed layouts
-# The ECO starts from 1.0's databases as they lie in build/engine and build/cluster. They are
-# read by content and never named as prerequisites, so that no change to the sources can make
-# these rules rerun the 1.0 flow, and a missing one stops the run.
+# Functional ECO on the routed layouts, run only while a change list is pending
+# (eco/engine_changes.txt, absent while none is). The ECO starts from the routed databases as
+# they lie in build/engine and build/cluster. They are read by content and never named as
+# prerequisites, so that no change to the sources can make these rules rerun the flow, and a
+# missing one stops the run.
 eco_dir := build/eco
 eco_engine_dir := $(eco_dir)/engine
 eco_cluster_dir := $(eco_dir)/cluster
@@ -9,8 +10,10 @@ eco_engine_start := build/engine/6_eco.odb
 eco_engine_changes := eco/engine_changes.txt
 eco_cluster_start := build/cluster/7_final.odb build/cluster/final.def
 
+ifneq ($(wildcard $(eco_engine_changes)),)
+
 eco_inputs = for file in $(1); do \
-		if [ ! -s $$file ]; then echo "eco: $$file is missing: the ECO starts from release 1.0's build" >&2; exit 1; fi; \
+		if [ ! -s $$file ]; then echo "eco: $$file is missing: the ECO starts from the routed build" >&2; exit 1; fi; \
 	done
 
 # engine: the change list applied to the routed database, the touched nets routed with every
@@ -53,7 +56,7 @@ $(eco_engine_dir)/final.gds: $(eco_engine_dir)/final.def flow/gds_merge.py
 		-rd gds_files="$(engine_gds_cells)" -rd black_boxes='fakeregfile_.*' > $(eco_engine_dir)/gds_merge.log 2>&1 \
 		|| { tail -20 $(eco_engine_dir)/gds_merge.log; exit 1; }
 
-# view constraints, written as for 1.0
+# view constraints, written as in the flow
 define eco_view_sdc
 mkdir -p $(@D)
 { echo "# written by make from $< without its set_driving_cell lines and scan cuts"; \
@@ -78,14 +81,14 @@ $(eco_engine_libs): $(eco_engine_views)/vpu_engine_%.lib: $(eco_engine_views)/vp
 	CORNER_LIBS="$(call corner_libs,$(call view_corner_code,$*))" \
 	$(call layout,flow/engine/views.tcl,$(eco_engine_views)/timing_model_$*.log)
 
-# The top is reused as it is, so the engine's abstract must keep 1.0's pins and obstructions.
+# The top is reused as it is, so the engine's abstract must keep its pins and obstructions.
 $(eco_engine_views)/lef_compare.txt: $(eco_engine_views)/vpu_engine.lef eco/compare_lef.py
 	@$(call eco_inputs,build/engine/views/vpu_engine.lef)
 	python3 eco/compare_lef.py build/engine/views/vpu_engine.lef $< > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@; cat $@
 
-# top: 1.0's database and DEF as they are (asserted before the merge), merged with the ECO'd engine's GDS and timed with
-# its views, which stand in for 1.0's in the top's settings
+# top: its routed database and DEF as they are (asserted before the merge), merged with the ECO'd engine's GDS and timed with
+# its views, which stand in for the routed engine's in the top's settings
 eco_cluster_lefs := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(eco_engine_views)/vpu_engine.lef
 eco_cluster_env = BUILD_DIR=$(eco_cluster_dir) $(subst $(cluster_engine_views)/,$(eco_engine_views)/,$(cluster_backend_env))
 
@@ -155,3 +158,21 @@ eco-cluster: $(eco_cluster_dir)/final.gds
 eco-views-cluster: $(eco_cluster_views)/vpu_cluster.lef $(eco_cluster_views)/vpu_cluster.v \
 	$(eco_cluster_views)/vpu_cluster.spef $(eco_cluster_libs)
 eco-pictures: $(eco_pictures)
+
+# The ECO does not touch the top, whose final DEF must stay the routed one byte for byte.
+# $(call same_layout,DEF,START)
+same_layout = if cmp -s $(1) $(2); then \
+		echo "PASS top unchanged: $(1) equals $(2) ($$(sha256sum < $(2) | cut -c1-16))"; \
+	else echo "FAIL top unchanged: $(1) differs from $(2): $$(cmp $(1) $(2) | head -1)"; false; fi
+
+.PHONY: eco-top-unchanged
+eco-top-unchanged:
+	@$(call same_layout,$(eco_cluster_dir)/final.def,build/cluster/final.def)
+
+else
+
+.PHONY: eco-engine eco-views-engine eco-cluster eco-views-cluster eco-pictures eco-selftest eco-top-unchanged
+eco-engine eco-views-engine eco-cluster eco-views-cluster eco-pictures eco-selftest eco-top-unchanged:
+	@echo "$@: no change pending, $(eco_engine_changes) is absent"; exit 1
+
+endif

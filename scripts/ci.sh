@@ -34,26 +34,25 @@ step() {
 # --out folders, the own benches build in build/checks, and the flow lane owns build/engine
 # and build/cluster. Each lane takes THREADS cores.
 
-# lane 1: specification, the engine's bench and the own benches with their deliberate bugs,
-# on the RTL and bench of release 1.1 (the 1.0 sources with the patches in eco/)
+# lane 1: specification, the engine's bench and the own benches with their deliberate bugs
 lane_checks() {
     step lock 120 signoff lock
-    step engine-design-bench 1800 signoff run signoff/vpu_engine_eco.toml --only lock,design,bench,coverage -j "$THREADS" --out build/signoff/ci-engine
-    step probes-bad-cases 600 make check-probes-selftest-eco
-    step probes 900 make check-probes-eco
-    step fourstate-bad-cases 600 make check-fourstate-selftest-eco
-    step fourstate 900 make check-fourstate-eco ECO_FOURSTATE_NETLIST=build/engine/4_place.v
-    step lanes 1200 make check-lanes-eco
-    step lanes-bad-cases 900 make check-lanes-selftest-eco
+    step engine-design-bench 1800 signoff run signoff/vpu_engine.toml --only lock,design,bench,coverage -j "$THREADS" --out build/signoff/ci-engine
+    step probes-bad-cases 600 make check-probes-selftest
+    step probes 900 make check-probes
+    step fourstate-bad-cases 600 make check-fourstate-selftest
+    step fourstate 900 make check-fourstate
+    step lanes 1200 make check-lanes
+    step lanes-bad-cases 900 make check-lanes-selftest
     step floorplan-bad-case 300 scripts/check_floorplan_selftest.sh
     step rule-restrictions-bad-cases 300 make check-rule-restrictions-selftest
     step abstract-tracks-bad-cases 300 make check-abstract-tracks-selftest
     step targets-bad-cases 300 make check-targets-selftest
 }
 
-# lane 2: the top's bench, coverage and mutants on release 1.1's sources, the longest single step
+# lane 2: the top's bench, coverage and mutants, the longest single step
 lane_mutants() {
-    step cluster-design-bench-mutants 3600 signoff run signoff/vpu_cluster_eco.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-cluster
+    step cluster-design-bench-mutants 3600 signoff run signoff/vpu_cluster.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-cluster
 }
 
 # lane 3: the engine through global placement, its equivalence and constraints, the top's
@@ -72,14 +71,12 @@ lane_flow() {
 }
 
 # every step that must report, so that a lane cut short still counts what it did not run
-expected="eco-sources lock engine-design-bench probes-bad-cases probes fourstate-bad-cases fourstate lanes lanes-bad-cases
+expected="lock engine-design-bench probes-bad-cases probes fourstate-bad-cases fourstate lanes lanes-bad-cases
 floorplan-bad-case rule-restrictions-bad-cases abstract-tracks-bad-cases targets-bad-cases
 cluster-design-bench-mutants flow flow-bad-cases floorplan engine-early-def engine-early equivalence
 engine-views cluster-synthesis cluster-early rule-restrictions"
 
 started=$SECONDS
-# the patched copy of the sources, which the first two lanes read
-step eco-sources 300 make eco-sources
 lane_checks > "$logs/lane_checks.out" 2>&1 &
 lane_mutants > "$logs/lane_mutants.out" 2>&1 &
 lane_flow > "$logs/lane_flow.out" 2>&1 &

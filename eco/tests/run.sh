@@ -1,5 +1,5 @@
 #!/bin/bash
-# Resolves each bad change list on release 1.0's routed engine, and compares a bad abstract with 1.0's.
+# Resolves each bad change list on the routed engine, and compares a bad abstract with the routed one.
 # Every run must fail with the fault of its case.
 set -u
 cd "$(dirname "$0")/../.."
