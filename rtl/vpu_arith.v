@@ -17,6 +17,7 @@ module vpu_arith #(
 
     input  wire               head_fetch_valid,
     input  wire [31:0]        head_instr,
+    input  wire [31:0]        pending_write_all,
 
     input  wire               lsu_slot_request,
     input  wire               slide_slot_request,
@@ -136,12 +137,16 @@ module vpu_arith #(
     wire q0_miss_b = q0_needs & ~(|q0_hit_b);
     wire q1_miss_a = q1_needs & ~queue_scalar[1] & ~(|q1_hit_a);
     wire q1_miss_b = q1_needs & ~(|q1_hit_b);
-    wire head_miss_a = head_fetch_valid & ~head_scalar & ~(|head_hit_a);
-    wire head_miss_b = head_fetch_valid & ~(|head_hit_b);
+    // a head scale register with a write still pending is neither fetched nor held
+    wire head_fetch_a = head_fetch_valid & ~head_scalar & ~pending_write_all[head_scale_a];
+    wire head_fetch_b = head_fetch_valid & ~pending_write_all[head_scale_b];
+
+    wire head_miss_a = head_fetch_a & ~(|head_hit_a);
+    wire head_miss_b = head_fetch_b & ~(|head_hit_b);
 
     wire [1:0] q0_ref = {2{q0_needs}} & ((q0_hit_a & {2{~queue_scalar[0]}}) | q0_hit_b);
     wire [1:0] q1_ref = {2{q1_needs}} & ((q1_hit_a & {2{~queue_scalar[1]}}) | q1_hit_b);
-    wire [1:0] head_ref = {2{head_fetch_valid}} & ((head_hit_a & {2{~head_scalar}}) | head_hit_b);
+    wire [1:0] head_ref = (head_hit_a & {2{head_fetch_a}}) | (head_hit_b & {2{head_fetch_b}});
 
     // an entry is never replaced while being filled or while an older instruction uses it
     wire [1:0] free_q0 = ~entry_fill & (~entry_valid | ~(q0_ref | stage_ref));

@@ -47,6 +47,7 @@ module vpu_controller (
     output wire [31:0]  dispatch_write_mask,
     output wire [1:0]   dispatch_result_index,
     output wire         head_fetch_valid,
+    output wire [31:0]  pending_write_all,
 
     input  wire         fill_valid,
     input  wire [1:0]   fill_index,
@@ -124,8 +125,9 @@ module vpu_controller (
     assign dispatch_write_mask = write_mask;
     assign dispatch_result_index = queue_write;
 
-    // scale fetch may start while the head waits, once its sources are settled
-    assign head_fetch_valid = head_valid & head_dotp & ~(|(head_read_mask & write_any));
+    // the arithmetic unit fetches each head scale once its own register has no pending write
+    assign head_fetch_valid = head_valid & head_dotp;
+    assign pending_write_all = write_any;
 
     // configuration and csr instructions
     wire is_csr = (head_opcode == 7'b1110011);

@@ -174,6 +174,7 @@ module vpu_engine #(
     wire [31:0] dispatch_write_mask;
     wire [1:0]  dispatch_result_index;
     wire        head_fetch_valid;
+    wire [31:0] pending_write_all;
     wire        fill_valid;
     wire [1:0]  fill_index;
     wire [31:0] fill_data;
@@ -224,6 +225,7 @@ module vpu_engine #(
         .dispatch_write_mask   (dispatch_write_mask),
         .dispatch_result_index (dispatch_result_index),
         .head_fetch_valid      (head_fetch_valid),
+        .pending_write_all     (pending_write_all),
         .fill_valid            (fill_valid),
         .fill_index            (fill_index),
         .fill_data             (fill_data),
@@ -346,6 +348,7 @@ module vpu_engine #(
         .ready               (arith_ready),
         .head_fetch_valid    (head_fetch_valid),
         .head_instr          (head_instr),
+        .pending_write_all   (pending_write_all),
         .lsu_slot_request    (lsu_slot_request),
         .slide_slot_request  (slide_slot_request),
         .read0_enable        (read0_enable),
