@@ -82,6 +82,7 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=latency",
+      "+test=scale_fetch",
       "+test=idle",
       "+test=workload"
     ],

@@ -2152,6 +2152,55 @@ module tb_vpu_cluster;
              ring.forwarded_words, ring.requests_returned);
   endtask
 
+  // A vmxdotp right behind a load or a slide into its vs2 or vs1, while its scale registers
+  // were written long before and are no longer buffered. Each round writes the scales again
+  // and waits for them, so the head of the queue misses them with nothing pending on them.
+  task automatic directed_settled_scales(int engine);
+    int base;
+    base = region_base(engine);
+    issue(engine, enc_csr(5, 0, 0, CSR_VMXFMT));
+    issue(engine, enc_vsetivli(0, 8, 32));
+    for (int r = 8; r < 12; r++) issue(engine, enc_load(r, 32, 0), 32'(base + 32 * (r - 8)));
+    for (int round = 0; round < 12; round++) begin
+      issue(engine, enc_load(14, 32, 0), 32'(base + 1024 + 8 * round));
+      issue(engine, enc_load(15, 32, 0), 32'(base + 1120 + 8 * round));
+      issue(engine, enc_load(16, 32, 0), 32'(base + 1216 + 8 * round));
+      wait_quiet(engine);
+
+      case (round % 4)
+        0: issue(engine, enc_load(8, 32, 0), 32'(base + 128 + 8 * round));
+        1: issue(engine, enc_load(9, 32, 0), 32'(base + 256 + 8 * round));
+        2: issue(engine, enc_slide(1, 8, 10, 1, round / 4 + 1));
+        default: issue(engine, enc_load(11, 32, 0), 32'(base + 384 + 8 * round));
+      endcase
+      wait_cycles(round / 4);
+      if (round % 4 == 3) issue(engine, enc_vmxdotp(1, 0, 20, 0, 11, 16), rng.data_word(), 32'(rng.scale_byte()));
+      else issue(engine, enc_vmxdotp(0, 0, 20, 9, 8, 14));
+      issue(engine, enc_vmv_x_s(1, 20));
+    end
+    dump(engine);
+  endtask
+
+  task automatic run_scale_fetch();
+    for (int e = 0; e < ENGINES; e++) l1_fill(region_base(e), DUMP_OFFSET);
+    threads_done = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      fork
+        automatic int engine = e;
+        begin
+          directed_settled_scales(engine);
+          threads_done++;
+        end
+      join_none
+    end
+    while (threads_done < ENGINES) @(posedge clk);
+    wait_all_quiet();
+    for (int e = 0; e < ENGINES; e++) begin
+      fence(e);
+      l1_check(region_base(e), REGION_BYTES);
+    end
+  endtask
+
   // issue-to-result latencies seen at the pins
   // engine 0 only, whose control core logs its transfer cycles
   task automatic measure(logic [31:0] instr, logic [31:0] rs1, logic [31:0] rs2, int register, output int latency);
@@ -2628,6 +2677,7 @@ module tb_vpu_cluster;
       "latency": run_latency();
       "idle": run_idle();
       "workload": run_workload();
+      "scale_fetch": run_scale_fetch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

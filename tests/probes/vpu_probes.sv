@@ -221,6 +221,35 @@ module vpu_probes;
     end
   end
 
+  // head scale fetches, counted by the probe bound into each engine
+  int head_fetches [4] = '{default: 0};
+  int held_fetches [4] = '{default: 0};
+  int held_cycles [4] = '{default: 0};
+  int held_engines = 0;
+
+  final begin
+    int fetches;
+    int held;
+    int cycles;
+    fetches = 0;
+    held = 0;
+    cycles = 0;
+    for (int e = 0; e < 4; e++) begin
+      $display("head scale fetch: engine %0d: %0d fetches at the head, %0d held for a source register, %0d cycles held",
+               e, head_fetches[e], held_fetches[e], held_cycles[e]);
+      fetches += head_fetches[e];
+      held += held_fetches[e];
+      cycles += held_cycles[e];
+    end
+    if (held_engines != 4)
+      $display("head scale fetch: FAIL, the probe is bound into %0d engines, not 4", held_engines);
+    else if (held > 0)
+      $display("head scale fetch: FAIL, %0d fetches held %0d cycles for a pending vs1 or vs2 with their scale registers settled, %0d head fetches in all",
+               held, cycles, fetches);
+    else
+      $display("head scale fetch: PASS, %0d head fetches, none held for a source register", fetches);
+  end
+
   final begin
     $display("probes: %0d gated clock edges checked against their enables, %0d in the idle window",
              gate_edges, gate_idle_edges);
@@ -370,3 +399,118 @@ module vpu_scale_fetch_probe (
 endmodule
 
 bind vpu_arith vpu_scale_fetch_probe scale_fetch_probe (.*);
+
+// A scale register named by the head vmxdotp is read on port 2 as soon as it has no pending
+// write, whatever the state of the head's vs1 and vs2. A cycle in which the head misses a
+// settled scale register, an entry and port 2 are free, and the fetch still does not start
+// because a source register is pending is held.
+module vpu_head_fetch_probe (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        head_valid,
+  input logic        head_dotp,
+  input logic [31:0] head_instr,
+  input logic [31:0] head_read_mask,
+  input logic [31:0] write_any,
+  input logic        head_fetch_valid,
+  input logic        pop,
+  input logic [1:0]  head_hit_a,
+  input logic [1:0]  head_hit_b,
+  input logic [1:0]  entry_valid,
+  input logic [1:0]  entry_fill,
+  input logic [1:0]  q0_ref,
+  input logic [1:0]  q1_ref,
+  input logic [1:0]  stage_ref,
+  input logic        fetch_queue,
+  input logic        fetch,
+  input logic        issue,
+  input logic        needs_read2
+);
+
+  int engine = -1;
+  int messages = 0;
+  int held = 0;
+  longint since = 0;
+  int blocker = 0;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 8 < path.len(); i++)
+      if (path.substr(i, i + 7) == "u_engine") engine = path.getc(i + 8) - "0";
+    tb_vpu_cluster.probes.held_engines++;
+  end
+
+  function automatic void close_hold(string outcome);
+    if (messages < 5)
+      $display("probe: engine %0d: head scale fetch of vmxdotp %08h held %0d cycles from cycle %0d while v%0d had a pending write, %s",
+               engine, head_instr, held, since, blocker, outcome);
+    messages++;
+    held = 0;
+  endfunction
+
+  always @(posedge clk) begin
+    logic       scalar;
+    logic [4:0] scale_a;
+    logic [4:0] scale_b;
+    logic [31:0] scale_mask;
+    logic [31:0] source_pending;
+    logic       settled;
+    logic       miss;
+    logic [1:0] head_ref;
+    logic [1:0] free_head;
+    logic       could;
+    scalar = head_instr[12];
+    scale_a = head_instr[29:25];
+    scale_b = scalar ? scale_a : {scale_a[4:1], 1'b1};
+    scale_mask = (32'd1 << scale_a) | (32'd1 << scale_b);
+    source_pending = head_read_mask & ~scale_mask & write_any;
+    settled = head_valid & head_dotp & ~(|(scale_mask & write_any));
+    miss = settled & ((~scalar & ~(|head_hit_a)) | ~(|head_hit_b));
+    head_ref = {2{settled}} & ((head_hit_a & {2{~scalar}}) | head_hit_b);
+    free_head = ~entry_fill & (~entry_valid | ~(q0_ref | q1_ref | stage_ref | head_ref));
+    could = miss & (|free_head) & ~fetch_queue & ~(issue & needs_read2);
+    if (rst_n !== 1'b1) begin
+      held = 0;
+    end else begin
+      if (fetch && !fetch_queue) tb_vpu_cluster.probes.head_fetches[engine]++;
+      if (could && !head_fetch_valid && source_pending != 0) begin
+        if (held == 0) begin
+          since = tb_vpu_cluster.cycle;
+          for (int r = 31; r >= 0; r--) if (source_pending[r]) blocker = r;
+          tb_vpu_cluster.probes.held_fetches[engine]++;
+        end
+        held++;
+        tb_vpu_cluster.probes.held_cycles[engine]++;
+      end else if (held > 0) begin
+        if (head_fetch_valid) close_hold($sformatf("released at cycle %0d", tb_vpu_cluster.cycle));
+        else if (pop) close_hold($sformatf("dispatched at cycle %0d", tb_vpu_cluster.cycle));
+        else if (!miss) close_hold($sformatf("no longer missing at cycle %0d", tb_vpu_cluster.cycle));
+      end
+    end
+  end
+
+endmodule
+
+bind vpu_engine vpu_head_fetch_probe head_fetch_probe (
+  .clk              (clk_root),
+  .rst_n            (reset_n),
+  .head_valid       (head_valid),
+  .head_dotp        (head_dotp),
+  .head_instr       (head_instr),
+  .head_read_mask   (head_read_mask),
+  .write_any        (u_controller.write_any),
+  .head_fetch_valid (u_arith.head_fetch_valid),
+  .pop              (pop),
+  .head_hit_a       (u_arith.head_hit_a),
+  .head_hit_b       (u_arith.head_hit_b),
+  .entry_valid      (u_arith.entry_valid),
+  .entry_fill       (u_arith.entry_fill),
+  .q0_ref           (u_arith.q0_ref),
+  .q1_ref           (u_arith.q1_ref),
+  .stage_ref        (u_arith.stage_ref),
+  .fetch_queue      (u_arith.fetch_queue),
+  .fetch            (u_arith.fetch),
+  .issue            (u_arith.issue),
+  .needs_read2      (u_arith.needs_read2)
+);
