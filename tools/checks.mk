@@ -137,11 +137,15 @@ check-scan-selftest:
 
 # probe bench: the cluster bench with the internal probes bound in (bank writes behind every
 # fence and write response, no transfer into a reset, a random first synchronizer stage,
-# the accumulator write latency), every test at three seeds
-PROBE_TESTS ?= directed random axi partial core_reset ring_reset ring latency idle workload store_fence
+# the accumulator write latency, head scale fetches), every test at three seeds
+PROBE_TESTS ?= directed random axi partial core_reset ring_reset ring latency idle workload store_fence scale_fetch
 PROBE_SEEDS ?= 1 2 3
 probe_bench = models/fakeregfile_64x64.v models/fakeram_256x64.v tb/vpu_ref_pkg.sv tb/vpu_tb_pkg.sv \
 	tb/vpu_core_agent.sv tb/axi_manager.sv tb/ring_master.sv tb/tb_vpu_cluster.sv tests/probes/vpu_probes.sv
+
+# engines at the design's LANES, or at PROBE_LANES through the lane wrapper
+PROBE_LANES ?=
+probe_top = $(if $(PROBE_LANES),tb/tb_lanes.sv --top tb_lanes -GLANES=$(PROBE_LANES),--top tb_vpu_cluster)
 
 # The bench sets no timescale of its own, as the sign-off gives it 1ns/1ps. Without this one
 # the 1.111 ns clock ran at 2 ns and every 1 ps delay of the probes was zero.
@@ -149,10 +153,25 @@ bench_timescale = --timescale 1ns/1ps
 
 # $(call probe_run,RUN_DIR,RTL_DIR,TEST,SEED)
 probe_run = mkdir -p $(1) && $(call simulate,$(1)) $(bench_timescale) $(2)/*.v \
-	$(probe_bench) --top tb_vpu_cluster --seed $(4) +test=$(3) +seed=$(4) +period_ns=1.111 > $(1)/$(3).$(4).log 2>&1; \
+	$(probe_bench) $(probe_top) --seed $(4) +test=$(3) +seed=$(4) +period_ns=1.111 > $(1)/$(3).$(4).log 2>&1; \
 	status=$$?; if [ $$status -eq 0 ] && tail -n 20 $(1)/$(3).$(4).log | grep -q '^BENCH PASS' && \
 		! grep -Eq '%Error|Assertion failed' $(1)/$(3).$(4).log; then echo "pass $(3) seed $(4)"; \
 	else echo "FAIL $(3) seed $(4): $$(grep -m1 -E '%Error|Assertion failed|BENCH FAIL' $(1)/$(3).$(4).log)"; false; fi
+
+# Every run prints the head scale fetch verdict of the engines' probes, which the bench's
+# own verdict leaves out, so that the other probes still pass or fail their runs alone.
+# The figures of each engine are shown for the scale_fetch test.
+probe_fetch_verdicts = fetch_failed=0; \
+	for test in $(PROBE_TESTS); do for seed in $(PROBE_SEEDS); do \
+		log=$(1)/$$test.$$seed.log; verdict=$$(grep -m1 '^head scale fetch: \(PASS\|FAIL\)' $$log 2>/dev/null); \
+		case "$$verdict" in \
+			*PASS*) ;; \
+			*FAIL*) echo "FAIL $$test seed $$seed: $$verdict"; fetch_failed=1 ;; \
+			*) echo "FAIL $$test seed $$seed: no head scale fetch verdict in $$log"; fetch_failed=1 ;; \
+		esac; \
+		if [ "$$test" = scale_fetch ]; then grep -h "^head scale fetch: engine" $$log | sed "s/^/scale_fetch seed $$seed: /"; fi; \
+	done; done; \
+	if [ $$fetch_failed -eq 0 ]; then echo "head scale fetch: PASS"; else echo "head scale fetch: FAIL"; fi
 
 check-probes:
 	@failed=0; \
@@ -160,20 +179,24 @@ check-probes:
 		( $(call probe_run,$(CHECKS_DIR)/probes,rtl,$$test,$$seed) ) || failed=1; \
 	done; done; \
 	grep -h '^probes:\|^bank writes' $(CHECKS_DIR)/probes/*.1.log | sort -u | head -8; \
+	$(call probe_fetch_verdicts,$(CHECKS_DIR)/probes); [ $$fetch_failed -eq 0 ] || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "probes: PASS"; else echo "probes: FAIL"; exit 1; fi
 
 # Each patched copy must fail its test and seed with its own message: a scalar result that no
 # longer waits for the stores, issue slices whose ready stays high into their logic's reset,
 # every clock gate held open, bank gates open without an access, engine root gates open
-# whenever the engine is out of reset, and a beat that holds the scale entry it does not
-# read. The slice case runs at seed 3, because at seed 1 no engine is ready at the edge where
-# the top's logic enters reset, so only the bench's own ready check fails there.
+# whenever the engine is out of reset, a beat that holds the scale entry it does not read,
+# and a head scale fetch that waits for the instruction's other sources, which fails the
+# head fetch verdict alone. The slice case runs at seed 3, because at seed 1 no engine is
+# ready at the edge where the top's logic enters reset, so only the bench's own ready check
+# fails there.
 probe_bugs := store_fence_removed:store_fence:1:stores.are.not.in.the.banks \
 	slice_block_removed:core_reset:3:accepted.at.the.pins.while \
 	clock_gate_open:idle:1:open.at.an.edge.where.its.enable.was.0 \
 	bank_gate_open:idle:1:L1.bank.[0-9]+.clock.open \
 	root_gate_inverted_reset:idle:1:root.clock.open.at.an.edge.after.which.the.engine.is.idle \
-	scale_mark_reversed:latency:1:cycles.in.which.an.entry.and.port.2.were.free
+	scale_mark_reversed:latency:1:cycles.in.which.an.entry.and.port.2.were.free \
+	head_fetch_waits_for_sources:scale_fetch:1:head.scale.fetch:.FAIL
 probe_copy := $(CHECKS_DIR)/probes_selftest
 
 check-probes-selftest:
@@ -183,7 +206,8 @@ check-probes-selftest:
 		expected=$${rest#*:}; copy=$(probe_copy)/$$bug; \
 		rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && \
 		patch -s -p1 -d $$copy < tests/probes/$$bug.patch || { echo "$$bug: the patch does not apply"; failed=1; continue; }; \
-		if ( $(call probe_run,$$copy,$$copy/rtl,$$test,$$seed) ) > $$copy/check.log 2>&1; then \
+		( $(call probe_run,$$copy,$$copy/rtl,$$test,$$seed) ) > $$copy/check.log 2>&1; run_status=$$?; \
+		if [ $$run_status -eq 0 ] && ! grep -q '^head scale fetch: FAIL' $$copy/$$test.$$seed.log; then \
 			echo "$$bug: the probes passed the RTL with tests/probes/$$bug.patch applied"; failed=1; \
 		elif grep -Eq "$$expected" $$copy/$$test.$$seed.log; then \
 			echo "$$bug: caught: $$(grep -Eh "$$expected" $$copy/$$test.$$seed.log | head -1)"; \
