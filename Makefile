@@ -82,7 +82,7 @@ build/$(1)/yield_rules.tcl: build/$(1)/yield_rules.stamp
 	LEVEL=$(1) OUT=$$@ $$(call layout,$(RULES_SCRIPT),build/$(1)/yield_rules.log)
 
 build/$(1)/1_floorplan.stamp: build/$(1)/synth.v $$(filter build/%,$$($(1)_macro_lefs) $$($(1)_macro_libs)) FORCE
-	@$$(call stamp,build/$(1)/synth.v flow/common.tcl flow/$(1)/floorplan.tcl $(SDC_DIR)/$$($(1)_top).func.sdc $$(filter build/%,$$($(1)_macro_lefs) $$($(1)_macro_libs)),$$($(1)_env))
+	@$$(call stamp,build/$(1)/synth.v flow/common.tcl flow/$(1)/floorplan.tcl $$(wildcard flow/$(1)/pins.txt) $(SDC_DIR)/$$($(1)_top).func.sdc $$(filter build/%,$$($(1)_macro_lefs) $$($(1)_macro_libs)),$$($(1)_env))
 
 build/$(1)/1_floorplan.odb: build/$(1)/1_floorplan.stamp
 	$$($(1)_env) $$(call layout,flow/$(1)/floorplan.tcl,build/$(1)/1_floorplan.log)
@@ -100,7 +100,7 @@ build/$(1)/3_scan.odb: build/$(1)/3_scan.stamp
 	$$($(1)_env) $$(call layout,flow/$(1)/scan_swap.tcl,build/$(1)/3_scan.log)
 
 build/$(1)/4_place.stamp: build/$(1)/3_scan.odb build/$(1)/yield_rules.tcl FORCE
-	@$$(call stamp,build/$(1)/3_scan.odb build/$(1)/yield_rules.tcl flow/common.tcl flow/scan_stitch.tcl flow/$(1)/place.tcl,$$($(1)_env))
+	@$$(call stamp,build/$(1)/3_scan.odb build/$(1)/yield_rules.tcl flow/common.tcl flow/scan_stitch.tcl flow/spares.tcl flow/$(1)/place.tcl,$$($(1)_env))
 
 build/$(1)/4_place.odb: build/$(1)/4_place.stamp
 	$$($(1)_env) $$(call layout,flow/$(1)/place.tcl,build/$(1)/4_place.log)
@@ -183,9 +183,10 @@ check-floorplan-selftest:
 # recorded figures, --release for a release.
 SIGNOFF_FLAGS ?=
 signoff_steps := finish-engine views-engine signoff-engine check-scan-engine check-rules-engine \
-	check-floorplan-engine finish-cluster views-cluster signoff-cluster check-scan-cluster \
-	check-rules-cluster check-floorplan-cluster check-flat-timing check-targets \
-	check-rule-restrictions handoff check-abstract-tracks check-handoff-integration pictures
+	check-floorplan-engine check-spares-engine finish-cluster views-cluster signoff-cluster check-scan-cluster \
+	check-rules-cluster check-floorplan-cluster check-spares-cluster check-flat-timing check-targets \
+	check-rule-restrictions handoff check-abstract-tracks check-handoff-integration check-abstract-release \
+	check-abstract-release-selftest check-spares-selftest pictures
 signoff_needed := finish-engine views-engine finish-cluster views-cluster
 
 # The RTL benches need no layout and run beside the levels.
@@ -219,3 +220,4 @@ include scripts/pictures.mk
 
 include scripts/docs.mk
 include scripts/handoff.mk
+include scripts/spares.mk

@@ -105,17 +105,18 @@ if {!$started} {
 }
 
 # Legalize with the old cells locked, so that only new and resized cells move, then reroute
-# the nets whose pins were added or moved.
+# the nets whose pins were added or moved. Only placed cells are locked and released, because
+# releasing every cell left the macros, taps and spare cells unfixed in the final database.
+set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]]} {
+    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 
 set touched {}

@@ -35,11 +35,18 @@ $(1)_handoff_work := $(handoff_work)/$(1)
 $(1)_handoff_files := $$($(1)_handoff)/$(2).gds $$($(1)_handoff)/$(2).lef $$($(1)_handoff)/$(2).tracks \
 	$$($(1)_handoff)/$(2).v \
 	$$(foreach corner,$(handoff_corners),$$($(1)_handoff)/$(2)_$$(corner).lib $$($(1)_handoff)/$(2)_$$(corner).spef) \
-	$$(foreach mode,$(handoff_modes),$$($(1)_handoff)/$(2).$$(mode).sdc)
+	$$(foreach mode,$(handoff_modes),$$($(1)_handoff)/$(2).$$(mode).sdc) $$($(1)_handoff)/$(2).spares.txt
 
 $$($(1)_handoff)/$(2).gds: $(CHECK_BUILD)/$(1)/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
+
+# spare cells for metal-only ECOs: instance, cell, position and orientation
+$$($(1)_handoff)/$(2).spares.txt: $(CHECK_BUILD)/$(1)/final.def scripts/check_spares.py
+	mkdir -p $$(@D) $$($(1)_handoff_work)
+	$$(call check_spares,$(1),$$<,--list $$@.new) > $$($(1)_handoff_work)/spares.log \
+		|| { cat $$($(1)_handoff_work)/spares.log; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
 
 $$($(1)_handoff)/$(2).tracks $$($(1)_handoff_work)/$(2).bloated.lef $$($(1)_handoff)/$(2).v &: $(CHECK_BUILD)/$(1)/7_final.odb \
 		flow/handoff/views.tcl $(if $(filter cluster,$(1)),$(HANDOFF_DIR)/engine/vpu_engine.tracks)
@@ -166,3 +173,27 @@ check-handoff-integration-selftest: $(cluster_handoff_files)
 	@if $(call handoff_integration,func,$(handoff_work)/integration/selftest.log,SDC=$(abstract_bad)/integration_unknown_port.sdc); then \
 		echo "check-handoff-integration-selftest: FAIL, the bad constraints pass"; exit 1; \
 	else echo "check-handoff-integration-selftest: PASS, the bad constraints fail as they must"; fi
+
+# The engine keeps release 1.1's pins and abstract, so that the top's floorplan holds: its
+# hand-off LEF must equal the one in release 1.1's checksum list.
+ABSTRACT_RELEASE_LIST ?= runs/release-1.1.sha256
+# $(call same_abstract,LEF)
+same_abstract = released=$$(awk '$$2 == "engine/vpu_engine.lef" { print $$1 }' $(ABSTRACT_RELEASE_LIST)); \
+	built=$$(sha256sum < $(1) | cut -d' ' -f1); \
+	if [ -z "$$released" ]; then echo "FAIL engine abstract: $(ABSTRACT_RELEASE_LIST) lists no engine/vpu_engine.lef"; false; \
+	elif [ "$$released" = "$$built" ]; then echo "PASS engine abstract: $(1) equals release 1.1's ($$built)"; \
+	else echo "FAIL engine abstract: $(1) is $$built, release 1.1's is $$released"; false; fi
+
+.PHONY: check-abstract-release check-abstract-release-selftest
+check-abstract-release: $(HANDOFF_DIR)/engine/vpu_engine.lef
+	@$(call same_abstract,$<)
+
+# one pin moved by a nanometre must fail
+check-abstract-release-selftest: $(HANDOFF_DIR)/engine/vpu_engine.lef
+	@mkdir -p $(handoff_work)/selftest
+	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+		moved = re.sub(r'RECT\s+(\d+)\.(\d+)', lambda found: 'RECT  %s.%s' % (found.group(1), str(int(found.group(2)) + 1).zfill(len(found.group(2)))), text, count=1); \
+		open(sys.argv[2], 'w').write(moved)" $< $(handoff_work)/selftest/moved_pin.lef
+	@if ( $(call same_abstract,$(handoff_work)/selftest/moved_pin.lef) ); then \
+		echo "engine abstract self-test: FAIL, a moved pin passed"; exit 1; \
+	else echo "engine abstract self-test: PASS, a moved pin fails"; fi

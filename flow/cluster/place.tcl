@@ -149,6 +149,8 @@ dict for {engine members} $slices {
         [$block dbuToMicrons [$core xMin]] [$block dbuToMicrons $strip_east] [$block dbuToMicrons $low] [$block dbuToMicrons $high]]
 }
 
+source flow/spares.tcl
+
 global_placement -timing_driven -density $placement_density
 
 # The constraints time the last chain on ring_clk, so it holds the ring node's flops alone.

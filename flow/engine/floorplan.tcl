@@ -78,13 +78,21 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins: issue and result west, L1 east, both near the south end; clock, reset, scan, status south
-set west_pins [get_ports {issue_* result_*}]
-set east_pins [get_ports {l1_*}]
-set south_pins [get_ports {clk rst_n scan_* test_mode status_*}]
-set_io_pin_constraint -pin_names $west_pins -region left:4-44
-set_io_pin_constraint -pin_names $east_pins -region right:4-44
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+# Pins stand where release 1.1 placed them (issue and result west, L1 east, both near the
+# south end; clock, reset, scan and status south), so that the top's floorplan and the
+# engine's abstract hold across netlist changes.
+set pin_list [open flow/engine/pins.txt]
+set placed_pins 0
+while {[gets $pin_list line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    incr placed_pins
+}
+close $pin_list
+set signal_ports [llength [get_ports *]]
+if {$placed_pins != $signal_ports} {
+    error "pin list holds $placed_pins pins for $signal_ports ports"
+}
 
 save_stage 1_floorplan

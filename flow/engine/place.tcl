@@ -4,6 +4,7 @@ load_stage 3_scan
 timing_setup
 set_routing_layers -signal $signal_layers
 apply_yield_rules
+source flow/spares.tcl
 
 global_placement -timing_driven -density $placement_density
 
