@@ -159,17 +159,46 @@ internal checks bound in.
        rows, and reads, accumulates and writes all three at the row of element 3.
      - high
      - Release 1.1: each bank gets a row of its own on every port of the arithmetic unit,
-       and the accumulator spacing compares both rows of a beat (``doc/eco.rst``). With two
+       and the accumulator spacing compares both rows of a beat, in the sources since
+       release 1.2. With two
        or four lanes no beat crosses a row, and the built engine is proved unchanged.
-     - ``make check-lanes-eco``: every testbench run at two, three and four lanes, with the
+     - ``make check-lanes``: every testbench run at two, three and four lanes, with the
        workload's rate rising with the lane count.
    * - R17
      - A ``vmxdotp.vf`` runs its beats with its scale in one entry of the scale buffer, and
        the next instruction names a scale register that is not buffered while the other
        entry is free: the fetch waits until the beats end.
      - low
-     - Release 1.1: a beat in stage 1 holds the entry it reads, not the other one
-       (``doc/eco.rst``).
+     - Release 1.1: a beat in stage 1 holds the entry it reads, not the other one, in the
+       sources since release 1.2.
      - Testbench run ``latency``: 24 prefetch rounds, each held to the plan's cycle count;
        the probe bench fails on any cycle in which an entry and port 2 were free and the
        head's scale fetch did not start.
+   * - R18
+     - A spare flop whose clock pin is tied stops the scan stitch, which traces every scan
+       flop's clock to its root, and leaves an unclocked register pin that the timer and the
+       sign-off's constrained check reject.
+     - high
+     - The spare flop's clock pin is on the level's core clock, so the clock tree takes it
+       as a sink. Its data input is tied, and it is stitched into a chain like every other
+       scan flop. The spare set has no clock gate, whose clock pin would pose the same
+       problem.
+     - ``make check-scan-engine`` and ``check-scan-cluster`` shift through every chain, and
+       the sign-off's constrained and clocks checks of release 1.2.
+   * - R19
+     - With release 1.1's patches in ``rtl/``, the patch step of the 1.1 ECO fails and
+       ``make signoff`` stops, and the change list, which expects 1.0's gates at
+       ``stage_uses``, would stop or swap the two bits back.
+     - high
+     - At the head, 1.1's patches, change list and ECO configurations are removed, and
+       releases 1.0 and 1.1 are rebuilt from their release commits. The ECO stage's general
+       scripts stay, and run only while a change list is pending.
+     - ``make signoff`` from a clean checkout of the release 1.2 commit, and the rebuild of
+       release 1.1 from its commit against ``runs/release-1.1.sha256``.
+   * - R20
+     - Spare groups add cells that no RTL names, about 30 in each engine and 40 at the top,
+       against the requirement that every cell serves the function.
+     - low
+     - Spare cells are physical cells like taps, placed so that a block in production can
+       take a metal-only ECO. The size check counts only the synthesized netlist.
+     - This entry, and the spare lists in the hand-off (``make handoff``).

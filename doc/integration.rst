@@ -38,6 +38,8 @@ SPEF        parasitics at each corner, each extracted from the kit's single RC m
 SDC         ``vpu_cluster.func.sdc`` and ``vpu_cluster.shift.sdc``, with each clock's mean
             register arrival resolved to a number for each corner (``::handoff_corner``,
             slow by default); they must be timed with propagated clocks
+Spares      ``vpu_engine.spares.txt`` and ``vpu_cluster.spares.txt``: every spare cell's
+            instance, cell, position in um and orientation in the level's own coordinates
 =========== ====================================================================================
 
 The engine's views are built first, and the top is laid out against them. ``make
@@ -283,9 +285,10 @@ The block has 94 scan chains of at most 400 flops, each on its own ``scan_in`` a
 ``scan_out`` port. Chains 0 to 79 are the engines' (engine ``e`` on bits 20e to 20e+19),
 chains 80 to 92 are the top's ``clk`` flops and chain 93 is the top's ``ring_clk`` flops.
 No chain mixes the two clocks, and no chain ends on a synchronizer's first stage. The
-longest chain holds 240 flops in the engine and 352 at the top (check-floorplan-engine and
-check-floorplan-cluster on 678f4ad). The order of the flops in each chain is written by the
-layout to ``build/engine/scan_chains.txt`` and ``build/cluster/scan_chains.txt``.
+spare flops are chain members like every other. The longest chain holds 242 flops in the
+engine and 355 at the top (``make check-floorplan-engine`` and ``check-floorplan-cluster``,
+run release-1.2). The order of the flops in each chain is written by the layout to
+``build/engine/scan_chains.txt`` and ``build/cluster/scan_chains.txt``.
 
 Every scan flop is an ``SDFH`` cell, whose QN output drives the next scan input. Each flop
 therefore inverts, and a chain of odd length returns its data inverted.
@@ -301,6 +304,26 @@ shift   1            1             10 ns both         scan load and unload, ever
 There is no capture mode in the sign-off set, and at-speed capture is not planned. In the
 RTL, ``scan_out`` is tied to 0. The chains are stitched in the layout, and the stitched
 netlists are the views above.
+
+Spare cells
+-----------
+
+Each level holds groups of spare cells for metal-only ECOs, 30 in each engine and 46 at the
+top (``doc/plan.rst``, Spare cells), listed in the hand-off. Every placed cell lies within 15
+um of a group centre in the engine and 35 um at the top. An instance is named
+``spare_gNN_KIND_I`` and can be found by query (``get_cells spare_*``). The group's gate
+inputs are held by its own ``spare_gNN_tiehi`` and ``spare_gNN_tielo``, its gate outputs are
+open, and every spare is fixed and ``dont_touch`` but the flop.
+
+An ECO takes the gates of the group nearest to the logic it changes. In a session on the
+routed database, each pin that the change uses is disconnected from the tie net and
+connected to its new net, and the output pin to its load. The nets whose pins changed lose
+their wires and are routed with every other net held, and the level is timed and checked
+again as ``doc/eco.rst`` describes. No cell moves, so the ECO's ``[frozen]`` table keeps
+placement and base layers. The spare flop is a clock-tree sink and a scan-chain member
+already: a change that needs a register reconnects only its ``D`` pin, and the chain's order
+and length stay as listed in ``scan_chains.txt``. The ``dont_touch`` flag of a taken gate is
+cleared before it is reconnected.
 
 Power
 -----

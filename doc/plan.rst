@@ -461,3 +461,57 @@ routed netlists of both levels with the parasitics of each level, with the switc
 of the RTL testbench mapped onto them by register, clock gate, macro and port names. The
 register and L1 macros are left out of both figures. Each level's own ratio is recorded
 beside the cluster's, and no limit applies to it.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a block in production can take a
+metal-only ECO. They are physical cells like the taps, placed and fixed by
+``flow/spares.tcl`` at the start of the placement stage, before global placement, and the
+size check counts only the synthesized netlist. Each group is one row of 13 RVT cells, named
+``spare_gNN_KIND_I`` (``spare_g03_nand2_0``) with the tie cells ``spare_gNN_tiehi`` and
+``spare_gNN_tielo``.
+
+========== ======================= ===== ============= =====
+Kind       Cell                    Count Inputs tied to Sites
+========== ======================= ===== ============= =====
+nand2      ``NAND2x1_ASAP7_75t_R`` 2     TIEHI          6
+nor2       ``NOR2x1_ASAP7_75t_R``  2     TIELO          6
+inv        ``INVx1_ASAP7_75t_R``   2     TIEHI          3
+buf        ``BUFx2_ASAP7_75t_R``   1     TIELO          5
+aoi22      ``AOI22x1_ASAP7_75t_R`` 1     TIEHI          10
+oai22      ``OAI22x1_ASAP7_75t_R`` 1     TIELO          10
+xor2       ``XOR2x2_ASAP7_75t_R``  1     TIELO          11
+flop       ``SDFHx1_ASAP7_75t_R``  1     TIELO (D)      25
+tiehi      ``TIEHIx1_ASAP7_75t_R`` 1                    3
+tielo      ``TIELOx1_ASAP7_75t_R`` 1                    3
+========== ======================= ===== ============= =====
+
+A group takes 97 sites (1.414 um2), and 103 with the free site that the yield rules keep on
+either side of the AOI22, the OAI22 and the flop. Gate outputs are left open. The gates, the
+tie cells and the two tie nets are ``dont_touch``, so that no repair or buffer removal
+changes them. The flop is a scan flop like every other: ``CLK`` is on the ``clk`` net before
+the tree is built, so the tree builder takes it as a sink, ``SE`` is on ``scan_en``, ``D`` is
+tied low, and it is stitched into a chain by location. It is not ``dont_touch``, because the
+tree builder stops on a ``dont_touch`` sink. A spare clock gate is left out, because its
+clock pin would need the same treatment.
+
+Every placed standard cell must lie within 15 um of a group centre in the engine and within
+35 um at the top. A square grid of pitch ``p`` leaves at most ``p / sqrt(2)`` to the nearest
+centre, so the pitch is at most 21.2 um in the engine and 49.5 um at the top. The engine's
+core (87.6 x 123.4 um) takes a 5 x 6 grid (17.5 x 20.6 um, at most 13.5 um to a centre),
+and the top's (345.4 x 276.5 um) a 7 x 6 grid (49.3 x 46.1 um, at most 33.8 um). A grid
+point on a macro or its halo moves to the nearest free row span, or is dropped where no row
+lies within reach. Because the moves leave parts of the rows out of reach, the script adds
+a group at the farthest row site until every row lies within reach. In the engine the
+register macros move four points and the grid covers the rest, so 30 groups are placed. At
+the top four points on the engines are dropped, the others move into the channels, the
+core's edges and the lanes between the L1 bank columns, and eight groups are added in those
+lanes, 46 in all. At the top the reach binds and the area does not.
+
+Spare cells may take at most 2% of the level's standard-cell area, the total area of its
+placed standard cells without taps, fillers and spares. 30 groups take 42.4 um2 in the
+engine and 46 groups 65.1 um2 at the top, about 1% and 1.3%. The outline is the locked one,
+and utilization is judged without spares, as at RTL freeze, on the scan-swap database.
+``make check-spares-engine`` and ``check-spares-cluster`` judge the groups, the tie-off, the
+fixed placement, the reach and the area on the routed DEF.
