@@ -75,6 +75,17 @@ proc repair_eco_hold {margin} {
     }
 }
 
+# Slew on the extracted parasitics, where a level asks for it. The case analysis holds the
+# scan enable and test mode trees constant, so the repairs before never saw their slew,
+# which the sign-off still judges: at the top they reached 0.36 ns at SS once routed. They
+# are repaired here with the two ports free, and held again for the timing repairs.
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+    start_repair
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 if {$func_hold < $hold_margin} {
     start_repair
     repair_eco_hold $hold_margin

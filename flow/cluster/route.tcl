@@ -27,11 +27,9 @@ estimate_parasitics -global_routing
 report_stage_timing 6_global_first
 report_corner_slacks 6_global_first
 
-# Repair on global routes, at both corners. Slew is repaired with a margin, because the
-# global routes underestimate the routed parasitics: without it the scan enable trees
-# reached 0.334 ns at SS after routing, over the 0.32 ns limit.
+# repair on global routes, at both corners
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_design
 repair_timing -setup -setup_margin 5
 repair_hold 5
 detailed_placement
