@@ -26,7 +26,8 @@ The pictures were drawn by `make pictures` from the GDS and DEF of release 1.0's
 signed off at both levels in one clean run of `make signoff` on 62023a4 (run
 `release-1.1-clean`, record `runs/2026-12-21-release-1.1-clean-run.rst`): `vpu_engine_eco`
 and `vpu_cluster_eco` gave SIGNOFF PASS in that run (29 passed each) and in their release
-runs, and the run's last line was `make signoff: PASS`. Release 1.2's first clean run
+runs (30 passed each, records 47 of 47 and 48 of 48), the run's last line was `make signoff:
+PASS`, and both ECO'd GDS files equal `runs/release-1.1.sha256`. Release 1.2's first clean run
 (`release-1.2-first` on 2ca3f48, `runs/2026-12-21-release-1.2-first-run.rst`) signed off the
 engine (SIGNOFF PASS, 28 passed) and failed the top on the slew of its scan enable trees,
 now repaired by the routed-database ECO stage; its run from a clean checkout of the fixed
