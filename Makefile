@@ -183,14 +183,15 @@ check-floorplan-selftest:
 # recorded figures, --release for a release.
 SIGNOFF_FLAGS ?=
 signoff_steps := finish-engine views-engine signoff-engine check-scan-engine check-rules-engine \
-	check-floorplan-engine check-spares-engine finish-cluster views-cluster signoff-cluster check-scan-cluster \
+	check-floorplan-engine check-spares-engine check-fourstate finish-cluster views-cluster signoff-cluster check-scan-cluster \
 	check-rules-cluster check-floorplan-cluster check-spares-cluster check-flat-timing check-targets \
 	check-rule-restrictions handoff check-abstract-tracks check-handoff-integration check-abstract-release \
 	check-abstract-release-selftest check-spares-selftest pictures
 signoff_needed := finish-engine views-engine finish-cluster views-cluster
 
-# The RTL benches need no layout and run beside the levels.
-signoff_rtl_steps := check-fourstate check-probes check-lanes check-probes-selftest check-lanes-selftest \
+# The RTL benches need no layout and run beside the levels. The four-state check also
+# simulates the placed engine netlist, so it runs in order once the engine is built.
+signoff_rtl_steps := check-probes check-lanes check-probes-selftest check-lanes-selftest \
 	check-fourstate-selftest
 
 .PHONY: signoff
