@@ -4,6 +4,8 @@ vpu_cluster,bench_idle_start_ns,267.196
 vpu_cluster,bench_latency_load_cycles,21
 vpu_cluster,bench_latency_scale_entry0_cycles,23
 vpu_cluster,bench_latency_scale_entry1_cycles,23
+vpu_cluster,bench_latency_scale_prefetch_lost_cycles,0
+vpu_cluster,bench_latency_scale_prefetch_worst_lost_cycles,0
 vpu_cluster,bench_latency_slot_load_cycles,46
 vpu_cluster,bench_latency_slot_stream_cycles,45
 vpu_cluster,bench_latency_vf_cycles,20
@@ -30,19 +32,19 @@ vpu_cluster,bench_workload_products_per_engine_cycle,7.57
 vpu_cluster,bench_workload_stall_not_ready_cycles,50926
 vpu_cluster,bench_workload_stall_nothing_offered_cycles,234
 vpu_cluster,bench_workload_start_ns,3861.28
-vpu_cluster,cell_area_um2,4824.99
+vpu_cluster,cell_area_um2,5420.55
 vpu_cluster,core_area_um2,95491.8
 vpu_cluster,die_area_um2,96846.3
 vpu_cluster,excepted_endpoints,908
 vpu_cluster,exceptions,18
-vpu_cluster,hold_slack_ns,0.007473
+vpu_cluster,hold_slack_ns,0.009216
 vpu_cluster,max_delays_ns,1.111
 vpu_cluster,period_ns,1.111
-vpu_cluster,power_mw,129.058
-vpu_cluster,setup_slack_ns,0.029036
-vpu_cluster,synth_cells,23529
-vpu_cluster,timed_endpoints,23512
-vpu_cluster,wire_length_um,583051
+vpu_cluster,power_mw,129.408
+vpu_cluster,setup_slack_ns,0.038077
+vpu_cluster,synth_cells,23611
+vpu_cluster,timed_endpoints,23604
+vpu_cluster,wire_length_um,598422
 vpu_cluster_eco,bench_idle_end_ns,2489.2
 vpu_cluster_eco,bench_idle_start_ns,267.196
 vpu_cluster_eco,bench_latency_load_cycles,21
@@ -94,6 +96,8 @@ vpu_engine,bench_idle_start_ns,267.196
 vpu_engine,bench_latency_load_cycles,21
 vpu_engine,bench_latency_scale_entry0_cycles,23
 vpu_engine,bench_latency_scale_entry1_cycles,23
+vpu_engine,bench_latency_scale_prefetch_lost_cycles,0
+vpu_engine,bench_latency_scale_prefetch_worst_lost_cycles,0
 vpu_engine,bench_latency_slot_load_cycles,46
 vpu_engine,bench_latency_slot_stream_cycles,45
 vpu_engine,bench_latency_vf_cycles,20
@@ -120,18 +124,18 @@ vpu_engine,bench_workload_products_per_engine_cycle,7.57
 vpu_engine,bench_workload_stall_not_ready_cycles,50926
 vpu_engine,bench_workload_stall_nothing_offered_cycles,234
 vpu_engine,bench_workload_start_ns,3861.28
-vpu_engine,cell_area_um2,4508.05
+vpu_engine,cell_area_um2,4568.77
 vpu_engine,core_area_um2,10800.8
 vpu_engine,die_area_um2,11263.3
 vpu_engine,excepted_endpoints,40
 vpu_engine,exceptions,6
-vpu_engine,hold_slack_ns,0.013534
+vpu_engine,hold_slack_ns,0.012953
 vpu_engine,period_ns,1.111
-vpu_engine,power_mw,40.1158
-vpu_engine,setup_slack_ns,0.011584
-vpu_engine,synth_cells,29031
-vpu_engine,timed_endpoints,21156
-vpu_engine,wire_length_um,203198
+vpu_engine,power_mw,40.1766
+vpu_engine,setup_slack_ns,0.018064
+vpu_engine,synth_cells,29004
+vpu_engine,timed_endpoints,21216
+vpu_engine,wire_length_um,203546
 vpu_engine_eco,bench_idle_end_ns,2489.2
 vpu_engine_eco,bench_idle_start_ns,267.196
 vpu_engine_eco,bench_latency_load_cycles,21

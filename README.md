@@ -20,7 +20,8 @@ registers they connect to, as the legend says.
 
 ![The routed engine](doc/images/vpu_engine.png) ![Placement of the engine by unit](doc/images/vpu_engine_placement.png)
 
-The pictures were drawn by `make pictures` from the GDS and DEF of release 1.0's full run.
+The pictures were drawn by `make pictures` from the GDS and DEF of run `release-1.2` on
+5a8c4d1; the spare groups are among the cells marked "other".
 
 **Release 1.1 is the signed-off release; release 1.2 is in sign-off.** Release 1.1 was
 signed off at both levels in one clean run of `make signoff` on 62023a4 (run
@@ -31,7 +32,8 @@ PASS`, and both ECO'd GDS files equal `runs/release-1.1.sha256`.
 
 Release 1.2's clean run (`release-1.2` on 5a8c4d1, from 05:07 UTC) gave SIGNOFF PASS for
 `vpu_engine` (28 passed) and `vpu_cluster` (29 passed), and the engine's release run passed
-(29 passed, record 47 of 47). Two own steps failed in it: the top's yield-rule check on one
+(29 passed, record 47 of 47). Its last line was `make signoff: FAIL: check-rules-cluster
+check-fourstate`, on two own steps: the top's yield-rule check on one
 clock trunk joint (open, below), and the four-state check, which started before the engine
 netlist existed and passed when run again on the same build (now ordered after the engine,
 69d43ee). The first clean run (`release-1.2-first` on 2ca3f48,
@@ -45,7 +47,7 @@ the trunk joint stays open.
 |---|---|---|---|---|
 | 1.0 | ab29291 (layouts of bf6e7c3) | `make finish-engine views-engine finish-cluster views-cluster` | `runs/release-1.0.sha256` | both levels, run final-signoff (`runs/2026-12-20-closure-full-run.rst`) |
 | 1.1 | 62023a4 | `make signoff` (builds 1.0, then the ECO into `build/eco`) | `runs/release-1.1.sha256` | both levels, run release-1.1-clean (`runs/2026-12-21-release-1.1-clean-run.rst`) |
-| 1.2 | not released (head of main) | `make signoff` | written by `make handoff` | the command passes both levels in run release-1.2; one own check open |
+| 1.2 | not released (head of main) | `make signoff` | `runs/release-1.2.sha256` (run release-1.2, not released) | the command passes both levels in run release-1.2 (`runs/2026-12-21-release-1.2.rst`); one own check open |
 
 Release 1.1 was a functional ECO on 1.0's layouts (`doc/eco.rst`). Run release-1.1-clean
 rebuilt it from 62023a4 with GDS files equal to its checksum list. Release 1.2 holds 1.1's
@@ -59,8 +61,8 @@ and release 1.2's from run `release-1.2` on 5a8c4d1 unless a row names another.
 
 | Target | Limit | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, slack >= 0 | engine +11.6 ps; top +29.0 ps; flat +11 ps (check-flat-timing-eco) | engine +18.1 ps; top +38.1 ps |
-| Hold, every mode and corner | slack >= 0 | engine +13.5 ps; top +7.5 ps (FF, both modes); flat +9 ps (func FF), +12 ps (shift FF) | engine +13.0 ps; top +9.2 ps |
+| Core clock, setup at SS | 1.111 ns, slack >= 0 | engine +11.6 ps; top +29.0 ps; flat +11 ps (check-flat-timing-eco) | engine +18.1 ps; top +38.1 ps; flat +18 ps |
+| Hold, every mode and corner | slack >= 0 | engine +13.5 ps; top +7.5 ps (FF, both modes); flat +9 ps (func FF), +12 ps (shift FF) | engine +13.0 ps; top +9.2 ps; flat +9 ps (func FF), +10 ps (shift FF) |
 | Sustained MXFP8 workload | >= 85% of peak | 94.68% (17,304 cycles, 7.57 products per engine and cycle, LANES = 2) | 94.68% (17,304 cycles) |
 | Workload at other lane counts | every bench run passes; rate rises with the lanes | 2 lanes 7.57, 3 lanes 9.72 (81.03% of the nominal peak), 4 lanes 13.68 products per engine and cycle | the same; all 36 runs pass, the new scale_fetch test included (`make check-lanes` on 26d3a4a) |
 | Head scale fetch | as soon as its scale register has no pending write | 48 fetches held 700 cycles in the scale_fetch test (the new probe on the 1.1 RTL, the probe self-test's bad case) | 0 held (`make check-probes` on 65b70ad); the scale_fetch test takes 7,464 cycles at two lanes, 7,473 on the 1.1 RTL |
@@ -71,9 +73,9 @@ and release 1.2's from run `release-1.2` on 5a8c4d1 unless a row names another.
 | Engine pins and abstract | release 1.1's | | hand-off LEF equal to 1.1's (`make check-abstract-release`) |
 | Engine utilization, aspect | 52%, <= 1.5 | 52.5% after the scan swap; 89.7 x 125.6 um, 1.40 | 52.6% after the scan swap without spares, 53.0% with them |
 | Top outline | 1.25:1, channels <= 12 um | 347.6 x 278.6 um (1.247), 11.86 um | the same |
-| SLVT share | <= 32% of cells | 0% at both levels | not yet measured |
-| Idle standard-cell power, cluster | <= 15% of the workload's | 5.4% (4.210 of 77.396 mW), an estimate on the low side | not yet measured |
-| Static IR drop | 3% per rail: engine 1%, top 2% | engine 0.67%; top 1.10% (VSS) | engine 0.66%; top 1.10% |
+| SLVT share | <= 32% of cells | 0% at both levels | 0% at both levels (32,528 and 43,235 cells) |
+| Idle standard-cell power, cluster | <= 15% of the workload's | 5.4% (4.210 of 77.396 mW), an estimate on the low side | 6.2% (4.833 of 78.319 mW), an estimate on the low side |
+| Static IR drop | 3% per rail: engine 1%, top 2% | engine 0.67%; top 1.10% (VSS) | engine 0.66%; top 1.10%; both 1.77% |
 | Scan chains | <= 400 flops | engine 240, top 352; every chain shifts | engine 242, top 355 (check-floorplan), spare flops included; every chain shifts |
 | Yield rules on the routed database | trunks on their layers, padding, reserved tracks | all pass at both levels | engine all pass; top: one trunk joint of 0.547 um below the clock layers (open) |
 | Deck | no judged marker | engine 0; top 0 | engine 0; top 0 |
