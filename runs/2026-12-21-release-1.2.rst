@@ -18,7 +18,7 @@ Verdicts
     vpu_engine   SIGNOFF PASS vpu_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     vpu_cluster  SIGNOFF PASS vpu_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     release      SIGNOFF PASS vpu_engine: 29 passed; record 47 of 47
-                 vpu_cluster: running when this record was written
+                 SIGNOFF PASS vpu_cluster: 30 passed; levels PASS, record 48 of 48
 
     make signoff: FAIL: check-rules-cluster check-fourstate
 
