@@ -30,10 +30,11 @@ and `vpu_cluster_eco` gave SIGNOFF PASS in that run (29 passed each) and in thei
 runs (30 passed each, records 47 of 47 and 48 of 48), the run's last line was `make signoff:
 PASS`, and both ECO'd GDS files equal `runs/release-1.1.sha256`.
 
-Release 1.2's clean run (`release-1.2` on 5a8c4d1, from 05:07 UTC) gave SIGNOFF PASS for
-`vpu_engine` (28 passed) and `vpu_cluster` (29 passed), and both release runs passed
-(engine 29 passed, record 47 of 47; top 30 passed, levels PASS, record 48 of 48). Its last line was `make signoff: FAIL: check-rules-cluster
-check-fourstate`, on two own steps: the top's yield-rule check on one
+Release 1.2's clean run (`release-1.2` on 5a8c4d1, from 05:07 UTC, record
+`runs/2026-12-21-release-1.2.rst`) gave SIGNOFF PASS for `vpu_engine` (28 passed) and
+`vpu_cluster` (29 passed), and both release runs passed (engine 29 passed, record 47 of 47;
+top 30 passed, levels PASS, record 48 of 48). Its last line was `make signoff: FAIL:
+check-rules-cluster check-fourstate`, on two own steps: the top's yield-rule check on one
 clock trunk joint (open, below), and the four-state check, which started before the engine
 netlist existed and passed when run again on the same build (now ordered after the engine,
 69d43ee). The first clean run (`release-1.2-first` on 2ca3f48,
