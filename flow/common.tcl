@@ -110,6 +110,91 @@ proc apply_yield_rules {} {
     source $::build/yield_rules.tcl
 }
 
+# Trunk pins kept apart
+# A trunk net (one with the clock rule) is held to the clock layers, but where the tree puts
+# a load's input pin within a row or two of its driver's output pin, the router joins both
+# pins directly on M2 to M4 as pin access: at the top, a BUFx12f and a leaf buffer two rows
+# below it were joined by 0.547 um of M2 to M4, over the yield rules' 0.5 um for clock wire
+# below the clock layers at a pin. Every load of a trunk net whose input pin lies within
+# min_um (gap between the pin boxes, x plus y) of the driver's output pin is moved away from
+# the driver by whole rows, or along its row where no row is left, until the gap is at least
+# min_um; the next legalisation puts it on a site. With move 0 nothing moves, and the pairs
+# still closer than min_um are returned, for the check after the last legalisation.
+proc space_trunk_pins {min_um {move 1}} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set limit [$block micronsToDbu $min_um]
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set close {}
+    set moved 0
+    set nets 0
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne "clock_spacing"} continue
+        incr nets
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq ""} continue
+        set d [$driver getBBox]
+        foreach load $loads {
+            set l [$load getBBox]
+            set dx [expr {max(0, [$l xMin] - [$d xMax], [$d xMin] - [$l xMax])}]
+            set dy [expr {max(0, [$l yMin] - [$d yMax], [$d yMin] - [$l yMax])}]
+            if {$dx + $dy >= $limit} continue
+            set inst [$load getInst]
+            set pair "[[$driver getInst] getName]/[[$driver getMTerm] getName] [$inst getName]/[[$load getMTerm] getName] [format %.3f [$block dbuToMicrons [expr {$dx + $dy}]]]"
+            if {!$move} {
+                lappend close $pair
+                continue
+            }
+            if {[$inst getPlacementStatus] in {FIXED LOCKED FIRM COVER}} {
+                error "space_trunk_pins: $pair, and [$inst getName] may not move"
+            }
+            # away from the driver in y by whole rows, the gap in x counting already
+            lassign [$inst getLocation] x y
+            set need [expr {$limit - $dx}]
+            set rows [expr {int(ceil(double($need + [$l yMax] - [$l yMin] + [$d yMax] - [$d yMin]) / $row_height)) + 1}]
+            set up [expr {[$l yMin] + [$l yMax] >= [$d yMin] + [$d yMax]}]
+            set step [expr {($up ? 1 : -1) * $rows * $row_height}]
+            set height [[$inst getMaster] getHeight]
+            if {$y + $step < [$core yMin] || $y + $step + $height > [$core yMax]} {
+                set step [expr {-$step}]
+            }
+            if {$y + $step < [$core yMin] || $y + $step + $height > [$core yMax]} {
+                # no room above or below: along the row instead
+                set right [expr {[$l xMin] + [$l xMax] >= [$d xMin] + [$d xMax]}]
+                set shift [expr {($right ? 1 : -1) * ($limit + [$d xMax] - [$d xMin] + [$l xMax] - [$l xMin])}]
+                $inst setLocation [expr {$x + $shift}] $y
+            } else {
+                $inst setLocation $x [expr {$y + $step}]
+            }
+            puts "space_trunk_pins: $pair um, [$inst getName] moved from $x $y to [$inst getLocation]"
+            incr moved
+        }
+    }
+    if {$move} {
+        puts "space_trunk_pins: $nets trunk nets, $moved loads moved to at least $min_um um from their drivers"
+    }
+    return $close
+}
+
+# after the last legalisation of a stage: no trunk load may have come back within min_um
+proc check_trunk_pins {min_um} {
+    set close [space_trunk_pins $min_um 0]
+    if {[llength $close]} {
+        error "check_trunk_pins: [llength $close] trunk loads within $min_um um of their drivers: [join $close {; }]"
+    }
+    puts "check_trunk_pins: every trunk load at least $min_um um from its driver"
+}
+
 # Every fourth track of the reserved layer is blocked, and only minimum-width wires fit
 # between two blocked tracks. The grid generator puts no via on such a wire, so these
 # supply straps, their vias and the supply pins are drawn here: for each supply a group of

@@ -37,6 +37,11 @@ set_propagated_clock [all_clocks]
 # trunk nets on M6-M7 with the spacing rule
 apply_yield_rules
 
+# trunk loads kept 1 um from their drivers' pins (common.tcl): closer pairs routed clean
+# with gaps of 0.06 um beside each other in a row, but one at 0.36 um two rows apart was
+# joined by 0.547 um of M2 to M4
+space_trunk_pins 1.0
+
 # Port budgets follow the tree: the constraints are read again with the tree built, so every
 # port delay counts from the registers' mean clock arrival.
 timing_setup_propagated
@@ -51,6 +56,8 @@ repair_hold 5
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+check_trunk_pins 1.0
 
 report_cts -out_file $build/5_cts.cts.txt
 report_clock_sinks 5_cts

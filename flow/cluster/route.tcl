@@ -123,6 +123,8 @@ if {$setup_slack < -0.01 * $period || $hold_slack < -0.01 * $period} {
 check_antennas -report_file $build/6_global.antenna.rpt
 
 # detailed route
+# the repairs' legalisations may have moved a trunk load back towards its driver
+puts "trunk loads within 1.0 um of their drivers before detailed routing: [join [space_trunk_pins 1.0 0] {; }]"
 detailed_route -output_drc $build/6_route.drc.rpt -verbose 1
 check_antennas -report_file $build/6_route.antenna.rpt
 
