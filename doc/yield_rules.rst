@@ -67,13 +67,35 @@ Stage               What the rules do there
 power grid          the reserved tracks are blocked before the straps are drawn
 placement           every padded cell is placed with one empty site on each side
 clock tree          applied before the tree is built and again after it, when the trunk nets
-                    exist and get the spacing rule (``5_cts.yield_rules.rpt``)
+                    exist and get the spacing rule (``5_cts.yield_rules.rpt``); at the top,
+                    every load of a trunk net is then kept 1 um from its driver's output pin
 routing             applied once more, and the trunk nets are held to the clock layers by name
-                    (``6_route.yield_rules.rpt``)
+                    (``6_route.yield_rules.rpt``); at the top, any trunk load within 1 um of its
+                    driver is listed in the log before detailed routing
 =================== ============================================================================
 
 The written file is an input of each stage's content stamp, so a change of the script
 reruns the stages that use it.
+
+Trunk loads beside their driver
+-------------------------------
+
+A trunk net is held to the clock layers, but the router reaches each pin from M1, and where
+a load's input pin lies a row or two from its driver's output pin it joins the two pins
+directly below the clock layers as pin access. In run release-1.2 on 5a8c4d1 one trunk net
+at the top, ``clknet_3_0__f__06267_``, joined its BUFx12f driver and a leaf buffer two rows
+below it (pin boxes 0.36 um apart) through 0.547 um of M2 to M4, over the 0.5 um that the
+check allows at a pin. Rerouting that net alone and moving the driver by four sites gave
+the same wiring. Pairs side by side in one row (0.06 um apart) routed with short stubs, so
+the distance alone does not decide; the bound of 1 um keeps each pair well apart from the
+one joint seen, with room for the legalisation's moves. The top's clock stage therefore moves every trunk load whose input pin lies within
+1 um of its driver's output pin (gap between the pin boxes, x plus y) away by whole rows,
+before the repairs and their legalisation, and stops if a pair is closer than 1 um after
+the stage's last legalisation (``space_trunk_pins`` and ``check_trunk_pins`` in
+``flow/common.tcl``). In run release-1.2-clean on 3a3997b this moved six loads of the top,
+four buffers and two clock gates, by 1.08 to 1.89 um, and the routed top's longest clock
+stub below the clock layers was 0.352 um (297 stubs, 17.9 um in all). The engine's clock stage has no such step: its routed database
+passed the check with eleven pairs closer than 1 um.
 
 Two checks verify the rules. ``make check-rules-engine`` and ``make check-rules-cluster``
 read each routed database and report clock trunks below their layers, missing padding and
