@@ -193,8 +193,9 @@ internal checks bound in.
      - At the head, 1.1's patches, change list and ECO configurations are removed, and
        releases 1.0 and 1.1 are rebuilt from their release commits. The ECO stage's general
        scripts stay, and run only while a change list is pending.
-     - ``make signoff`` from a clean checkout of the release 1.2 commit, and the rebuild of
-       release 1.1 from its commit against ``runs/release-1.1.sha256``.
+     - ``make signoff`` from a clean checkout of 3a3997b, release 1.2's layouts (run
+       release-1.2-clean: ``make signoff: PASS``), and the rebuild of release 1.1 from its
+       commit against ``runs/release-1.1.sha256`` (run release-1.1-clean).
    * - R20
      - Spare groups add cells that no RTL names, about 30 in each engine and 40 at the top,
        against the requirement that every cell serves the function.

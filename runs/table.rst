@@ -44,7 +44,9 @@ release-1.2-first                2ca3f48   cluster  7_final     +29.9     0     
 release-1.2-first                2ca3f48   cluster  sign-off    +38.1     0        +9.2        0     0     5,420 cells, FAIL
 release-1.2                      5a8c4d1   engine   sign-off    +18.1     0        +13.0       0     0     4,569 cells
 release-1.2                      5a8c4d1   cluster  sign-off    +38.1     0        +9.2        0     0     5,421 cells
+release-1.2-clean                3a3997b   engine   sign-off    +18.1     0        +13.0       0     0     4,569 cells
+release-1.2-clean                3a3997b   cluster  sign-off    +38.7     0        +10.5       0     0     5,428 cells
 ================================ ========= ======== =========== ========= ======== =========== ===== ===== =====================
 
 A source marked ``+`` ran on that commit with the back-end scripts that the next commits
-added. A sign-off marked ``*`` ran without the function, DRC and mutant checks. The records of the runs are in this folder, named by date; final-signoff is ``2026-12-20-closure-full-run.rst``, whose release runs on the same build also passed. release-1.1 is ``2026-12-20-release-1.1-eco.rst``: the functional ECO on the 1.0 layouts, whose top keeps its 1.0 database. release-1.1-clean is ``2026-12-21-release-1.1-clean-run.rst``, the run on the corrected top configuration. release-1.2-first is ``2026-12-21-release-1.2-first-run.rst``, whose top sign-off failed its electrical check on slew, and release-1.2 is ``2026-12-21-release-1.2.rst``.
+added. A sign-off marked ``*`` ran without the function, DRC and mutant checks. The records of the runs are in this folder, named by date; final-signoff is ``2026-12-20-closure-full-run.rst``, whose release runs on the same build also passed. release-1.1 is ``2026-12-20-release-1.1-eco.rst``: the functional ECO on the 1.0 layouts, whose top keeps its 1.0 database. release-1.1-clean is ``2026-12-21-release-1.1-clean-run.rst``, the run on the corrected top configuration. release-1.2-first is ``2026-12-21-release-1.2-first-run.rst``, whose top sign-off failed its electrical check on slew, release-1.2 is ``2026-12-21-release-1.2.rst``, and release-1.2-clean is ``2026-12-21-release-1.2-clean-run.rst``, the run that signed off release 1.2.

@@ -20,27 +20,24 @@ registers they connect to, as the legend says.
 
 ![The routed engine](doc/images/vpu_engine.png) ![Placement of the engine by unit](doc/images/vpu_engine_placement.png)
 
-The pictures were drawn by `make pictures` from the GDS and DEF of run `release-1.2` on
-5a8c4d1; the spare groups are among the cells marked "other".
+The pictures were drawn by `make pictures` from the GDS and DEF of run `release-1.2-clean`
+on 3a3997b; the spare groups are among the cells marked "other".
 
-**Release 1.1 is the signed-off release; release 1.2 is in sign-off.** Release 1.1 was
-signed off at both levels in one clean run of `make signoff` on 62023a4 (run
-`release-1.1-clean`, record `runs/2026-12-21-release-1.1-clean-run.rst`): `vpu_engine_eco`
-and `vpu_cluster_eco` gave SIGNOFF PASS in that run (29 passed each) and in their release
-runs (30 passed each, records 47 of 47 and 48 of 48), the run's last line was `make signoff:
-PASS`, and both ECO'd GDS files equal `runs/release-1.1.sha256`.
+**Release 1.2 is the signed-off release.** It was signed off at both levels in one clean
+run of `make signoff SIGNOFF_FLAGS=--record` on 3a3997b (run `release-1.2-clean`, 08:30 to
+10:59 UTC, record `runs/2026-12-21-release-1.2-clean-run.rst`): `vpu_engine` gave SIGNOFF
+PASS (27 passed) and `vpu_cluster` SIGNOFF PASS (29 passed), every own check passed, and
+the run's last line was `make signoff: PASS`. The release runs on the same build passed:
+`vpu_engine` 29 passed (record 47 of 47), `vpu_cluster` 30 passed (levels 1 of 1, record
+48 of 48). The engine's sign-off inside `make signoff` compared no lock of the limits, which
+was put in place for the clone after the run had started; the top's sign-off and both
+release runs compared it (2 of 2). Release 1.2 holds
+1.1's function in the sources, starts the head's scale fetch as the plan states, and is
+laid out again with spare cells at both levels (`doc/plan.rst`, Spare cells).
 
-Release 1.2's clean run (`release-1.2` on 5a8c4d1, from 05:07 UTC, record
-`runs/2026-12-21-release-1.2.rst`) gave SIGNOFF PASS for `vpu_engine` (28 passed) and
-`vpu_cluster` (29 passed), and both release runs passed (engine 29 passed, record 47 of 47;
-top 30 passed, levels PASS, record 48 of 48). Its last line was `make signoff: FAIL:
-check-rules-cluster check-fourstate`, on two own steps: the top's yield-rule check on one
-clock trunk joint (open, below), and the four-state check, which started before the engine
-netlist existed and passed when run again on the same build (now ordered after the engine,
-69d43ee). The first clean run (`release-1.2-first` on 2ca3f48,
-`runs/2026-12-21-release-1.2-first-run.rst`) failed the top on the slew of its scan enable
-trees, which the routed-database ECO stage now repairs. Release 1.2 is not signed off while
-the trunk joint stays open.
+Release 1.1 was signed off in run `release-1.1-clean` on 62023a4
+(`runs/2026-12-21-release-1.1-clean-run.rst`), and its GDS files equal
+`runs/release-1.1.sha256`.
 
 ## Releases
 
@@ -48,25 +45,26 @@ the trunk joint stays open.
 |---|---|---|---|---|
 | 1.0 | ab29291 (layouts of bf6e7c3) | `make finish-engine views-engine finish-cluster views-cluster` | `runs/release-1.0.sha256` | both levels, run final-signoff (`runs/2026-12-20-closure-full-run.rst`) |
 | 1.1 | 62023a4 | `make signoff` (builds 1.0, then the ECO into `build/eco`) | `runs/release-1.1.sha256` | both levels, run release-1.1-clean (`runs/2026-12-21-release-1.1-clean-run.rst`) |
-| 1.2 | not released (head of main) | `make signoff` | `runs/release-1.2.sha256` (run release-1.2, not released) | the command passes both levels in run release-1.2 (`runs/2026-12-21-release-1.2.rst`); one own check open |
+| 1.2 | the commit titled "Release 1.2" (layouts of 3a3997b) | `make signoff` | `runs/release-1.2.sha256` | both levels, run release-1.2-clean (`runs/2026-12-21-release-1.2-clean-run.rst`) |
 
 Release 1.1 was a functional ECO on 1.0's layouts (`doc/eco.rst`). Run release-1.1-clean
-rebuilt it from 62023a4 with GDS files equal to its checksum list. Release 1.2 holds 1.1's
-function in the sources, starts the head's scale fetch as the plan states, and is laid out
-again with spare cells at both levels (`doc/plan.rst`, Spare cells).
+rebuilt it from 62023a4 with GDS files equal to its checksum list. Release 1.2's commit
+changes only documents and run records against 3a3997b, so `make signoff` there builds the
+layouts of run release-1.2-clean; the engine's GDS and views were also equal in the earlier
+run release-1.2 on 5a8c4d1.
 
 ## Targets and results
 
 Release 1.1's figures, from run `release-1.1-clean` on 62023a4 unless a row names another run,
-and release 1.2's from run `release-1.2` on 5a8c4d1 unless a row names another.
+and release 1.2's from run `release-1.2-clean` on 3a3997b unless a row names another.
 
 | Target | Limit | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, slack >= 0 | engine +11.6 ps; top +29.0 ps; flat +11 ps (check-flat-timing-eco) | engine +18.1 ps; top +38.1 ps; flat +18 ps |
-| Hold, every mode and corner | slack >= 0 | engine +13.5 ps; top +7.5 ps (FF, both modes); flat +9 ps (func FF), +12 ps (shift FF) | engine +13.0 ps; top +9.2 ps; flat +9 ps (func FF), +10 ps (shift FF) |
+| Core clock, setup at SS | 1.111 ns, slack >= 0 | engine +11.6 ps; top +29.0 ps; flat +11 ps (check-flat-timing-eco) | engine +18.1 ps; top +38.7 ps; flat +18 ps |
+| Hold, every mode and corner | slack >= 0 | engine +13.5 ps; top +7.5 ps (FF, both modes); flat +9 ps (func FF), +12 ps (shift FF) | engine +13.0 ps; top +10.5 ps (FF, both modes); flat +10 ps (func FF), +11 ps (shift FF) |
 | Sustained MXFP8 workload | >= 85% of peak | 94.68% (17,304 cycles, 7.57 products per engine and cycle, LANES = 2) | 94.68% (17,304 cycles) |
-| Workload at other lane counts | every bench run passes; rate rises with the lanes | 2 lanes 7.57, 3 lanes 9.72 (81.03% of the nominal peak), 4 lanes 13.68 products per engine and cycle | the same; all 36 runs pass, the new scale_fetch test included (`make check-lanes` on 26d3a4a) |
-| Head scale fetch | as soon as its scale register has no pending write | 48 fetches held 700 cycles in the scale_fetch test (the new probe on the 1.1 RTL, the probe self-test's bad case) | 0 held (`make check-probes` on 65b70ad); the scale_fetch test takes 7,464 cycles at two lanes, 7,473 on the 1.1 RTL |
+| Workload at other lane counts | every bench run passes; rate rises with the lanes | 2 lanes 7.57, 3 lanes 9.72 (81.03% of the nominal peak), 4 lanes 13.68 products per engine and cycle | the same; all 36 runs pass, the new scale_fetch test included |
+| Head scale fetch | as soon as its scale register has no pending write | 48 fetches held 700 cycles in the scale_fetch test (the new probe on the 1.1 RTL, the probe self-test's bad case) | 0 held (`make check-probes`); the scale_fetch test takes 7,464 cycles at two lanes, 7,473 on the 1.1 RTL |
 | Issue to accumulator write | <= 12 cycles | 11 (`.vf`), 12 (`.vv`) | 11, 12 |
 | L1 load to register write | <= 10 cycles | at most 10 | at most 10 |
 | Engine cells | about 24,000 (LANES 2 to 4) | 28,875 synthesized at LANES = 2; 32,103 placed | 29,004 synthesized; 32,534 in the final DEF without fillers and taps, 390 of them spares |
@@ -74,11 +72,11 @@ and release 1.2's from run `release-1.2` on 5a8c4d1 unless a row names another.
 | Engine pins and abstract | release 1.1's | | hand-off LEF equal to 1.1's (`make check-abstract-release`) |
 | Engine utilization, aspect | 52%, <= 1.5 | 52.5% after the scan swap; 89.7 x 125.6 um, 1.40 | 52.6% after the scan swap without spares, 53.0% with them |
 | Top outline | 1.25:1, channels <= 12 um | 347.6 x 278.6 um (1.247), 11.86 um | the same |
-| SLVT share | <= 32% of cells | 0% at both levels | 0% at both levels (32,528 and 43,235 cells) |
-| Idle standard-cell power, cluster | <= 15% of the workload's | 5.4% (4.210 of 77.396 mW), an estimate on the low side | 6.2% (4.833 of 78.319 mW), an estimate on the low side |
+| SLVT share | <= 32% of cells | 0% at both levels | 0% at both levels (32,528 and 43,289 cells) |
+| Idle standard-cell power, cluster | <= 15% of the workload's | 5.4% (4.210 of 77.396 mW), an estimate on the low side | 6.2% (4.831 of 78.327 mW), an estimate on the low side |
 | Static IR drop | 3% per rail: engine 1%, top 2% | engine 0.67%; top 1.10% (VSS) | engine 0.66%; top 1.10%; both 1.77% |
 | Scan chains | <= 400 flops | engine 240, top 352; every chain shifts | engine 242, top 355 (check-floorplan), spare flops included; every chain shifts |
-| Yield rules on the routed database | trunks on their layers, padding, reserved tracks | all pass at both levels | engine all pass; top: one trunk joint of 0.547 um below the clock layers (open) |
+| Yield rules on the routed database | trunks on their layers, padding, reserved tracks | all pass at both levels | all pass at both levels; longest clock stub below the clock layers 0.282 um (engine), 0.352 um (top) |
 | Deck | no judged marker | engine 0; top 0 | engine 0; top 0 |
 | Mutants | the sign-off's bars | engine 27 of 30 and 16 of 20; top 28 of 30 and 17 of 20 | engine 27 of 30 and 16 of 20 |
 
@@ -89,16 +87,10 @@ figure that includes them (timing through a macro, power, drop) is an estimate.
 
 ## Signed off and open
 
-Signed off: release 1.1 at both levels (run `release-1.1-clean`), and release 1.0 before it.
-Release 1.2 passes the sign-off command at both levels in run `release-1.2`.
+Signed off: release 1.2 at both levels (run `release-1.2-clean`), and releases 1.1 and 1.0
+before it.
 
-Open, in `signoff/pending`:
-- `check-rules-cluster`, clock layers at the top: one trunk net joins its driver and a leaf
-  buffer in the row below through 0.547 um of M2 to M4, over the rules' 0.5 um at a pin. The
-  router takes the joint as pin access of both pins; rerouting the net and moving the driver
-  gave the same wiring.
-
-Release 1.2 is not signed off while this item is open.
+Open: nothing; `signoff/pending` is empty.
 
 Known weaknesses, not on the open list:
 - The lanes check judges the workload at three lanes against 85% of the 8 of 9 lane slots
@@ -111,6 +103,12 @@ Known weaknesses, not on the open list:
   the ratio is an estimate on the low side.
 - The flow's repairs see no slew on the scan enable and test mode trees, which the case
   analysis holds constant; the routed-database ECO stage repairs them with the two ports free.
+- The top's timing-driven global placement keeps 14,236 rebuffer cells (its first repair
+  added 32.6% of area at an overflow of 0.33), twice release 1.1's; the cause of the rise
+  was not traced, and the extra cells are part of the idle figure's rise from 5.4% to 6.2%.
+- The top's clock stage keeps each trunk load 1 um from its driver's output pin, since the
+  router joins close pins below the clock layers (`doc/yield_rules.rst`); the engine's has no
+  such step, and its routed database passes with eleven pairs closer than that.
 - Mutants of the top that survive: two cannot be reached by a legal instruction (proofs in
   `runs/2026-12-20-mutants-closure.rst`).
 
