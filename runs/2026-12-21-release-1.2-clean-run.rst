@@ -107,9 +107,12 @@ the engine, as at RTL freeze, and of the top's core, with and without the spare 
 The top holds 14,180 rebuffer cells against 7,156 in release 1.1. They come from the
 timing-driven global placement: its first repair added 1,175 um2 (+32.6%) of buffers at
 iteration 60, at an overflow of 0.33, and the placement ended with 14,236 rebuffer cells and
-+35.1% of area in all (``4_place.log``); the later stages add none. Why the first repair
-came out so much larger than in release 1.1 was not traced further; the extra cells are part
-of the idle figure's rise from 5.4% to 6.2%.
++35.1% of area in all (``4_place.log``); the later stages add none. The spare cells are not
+the cause: the same placement step on this run's scan netlist with the spare groups left
+out (a scratch copy of ``flow/cluster/place.tcl``, 4 threads) added 1,175 um2 (+32.6%) at
+its first repair as well and kept 14,314 rebuffer cells. Why the first repair came out so
+much larger than in release 1.1 was not traced further; the extra cells are part of the
+idle figure's rise from 5.4% to 6.2%.
 
 Workload
 --------

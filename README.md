@@ -104,8 +104,9 @@ Known weaknesses, not on the open list:
 - The flow's repairs see no slew on the scan enable and test mode trees, which the case
   analysis holds constant; the routed-database ECO stage repairs them with the two ports free.
 - The top's timing-driven global placement keeps 14,236 rebuffer cells (its first repair
-  added 32.6% of area at an overflow of 0.33), twice release 1.1's; the cause of the rise
-  was not traced, and the extra cells are part of the idle figure's rise from 5.4% to 6.2%.
+  added 32.6% of area at an overflow of 0.33), twice release 1.1's. The spare cells are not
+  the cause (placed without them, 14,314); the cause of the rise was not traced, and the
+  extra cells are part of the idle figure's rise from 5.4% to 6.2%.
 - The top's clock stage keeps each trunk load 1 um from its driver's output pin, since the
   router joins close pins below the clock layers (`doc/yield_rules.rst`); the engine's has no
   such step, and its routed database passes with eleven pairs closer than that.
