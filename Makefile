@@ -61,9 +61,11 @@ engine_die_size ?= 89.712 125.550
 cluster_die_size ?= 347.568 278.640
 
 # Least slack in ps that the ECO stage leaves unrepaired on the routed database. The engine
-# keeps 10 ps of hold, because its hold reads 4 to 6 ps less in flat timing at the top.
+# keeps 10 ps of hold, because its hold reads 4 to 6 ps less in flat timing at the top. The
+# top keeps 10 ps too, since its hold repairs leave ends just over their 5 ps margin, and
+# sign-off and flat timing read its port paths up to 7 ps lower than the flow's extraction.
 engine_eco_margins ?= ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=0
-cluster_eco_margins ?= ECO_HOLD_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_SLEW_MARGIN=10
+cluster_eco_margins ?= ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_SLEW_MARGIN=10
 
 define level_rules
 $(1)_env = LEVEL=$(1) SDC=$(SDC_DIR)/$$($(1)_top).func.sdc MACRO_LEFS="$$($(1)_macro_lefs)" MACRO_LIBS="$$($(1)_macro_libs)" DIE_SIZE="$$($(1)_die_size)"

@@ -97,6 +97,17 @@ four buffers and two clock gates, by 1.08 to 1.89 um, and the routed top's longe
 stub below the clock layers was 0.352 um (297 stubs, 17.9 um in all). The engine's clock stage has no such step: its routed database
 passed the check with eleven pairs closer than 1 um.
 
+The repairs after that move can bring a load back. On layouts placed without kept repairs
+(``doc/timing_closure.rst``), the legalisation after the clock stage's repairs put one to
+three spaced loads back within 1 um of their drivers, where the rows that the load was sent
+to were full or a resized driver reached it, and one load near the core's top edge came back
+to its old site each time it was sent the same way by the same distance. After each repair's
+legalisation the stage therefore
+spaces and legalises again until no pair is closer than 1 um (``keep_trunk_pins_apart``):
+round n moves a load n times as far, an even round to the driver's other side, and after six
+rounds the stage stops with the pairs left. The shift mode's hold repair is followed by the
+same step.
+
 Two checks verify the rules. ``make check-rules-engine`` and ``make check-rules-cluster``
 read each routed database and report clock trunks below their layers, missing padding and
 shapes on reserved tracks. ``make check-rule-restrictions`` reads the written rules

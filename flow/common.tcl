@@ -119,8 +119,9 @@ proc apply_yield_rules {} {
 # min_um (gap between the pin boxes, x plus y) of the driver's output pin is moved away from
 # the driver by whole rows, or along its row where no row is left, until the gap is at least
 # min_um; the next legalisation puts it on a site. With move 0 nothing moves, and the pairs
-# still closer than min_um are returned, for the check after the last legalisation.
-proc space_trunk_pins {min_um {move 1}} {
+# still closer than min_um are returned, for the check after the last legalisation. Round n
+# moves n times as far, and an even round to the driver's other side (keep_trunk_pins_apart).
+proc space_trunk_pins {min_um {move 1} {round 1}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set limit [$block micronsToDbu $min_um]
@@ -161,8 +162,12 @@ proc space_trunk_pins {min_um {move 1}} {
             # away from the driver in y by whole rows, the gap in x counting already
             lassign [$inst getLocation] x y
             set need [expr {$limit - $dx}]
-            set rows [expr {int(ceil(double($need + [$l yMax] - [$l yMin] + [$d yMax] - [$d yMin]) / $row_height)) + 1}]
+            set rows [expr {$round * (int(ceil(double($need + [$l yMax] - [$l yMin] + [$d yMax] - [$d yMin]) / $row_height)) + 1)}]
             set up [expr {[$l yMin] + [$l yMax] >= [$d yMin] + [$d yMax]}]
+            # round n goes n times as far, and an even round to the driver's other side
+            if {$round % 2 == 0} {
+                set up [expr {!$up}]
+            }
             set step [expr {($up ? 1 : -1) * $rows * $row_height}]
             set height [[$inst getMaster] getHeight]
             if {$y + $step < [$core yMin] || $y + $step + $height > [$core yMax]} {
@@ -193,6 +198,25 @@ proc check_trunk_pins {min_um} {
         error "check_trunk_pins: [llength $close] trunk loads within $min_um um of their drivers: [join $close {; }]"
     }
     puts "check_trunk_pins: every trunk load at least $min_um um from its driver"
+}
+
+# after the repairs of a stage and their legalisation: a legalisation can put a spaced load
+# back beside its driver, where the rows it was sent to are full, or a resized driver can
+# reach it, so the loads are spaced and legalised again until no pair is closer than min_um,
+# each round on the driver's other side and further away (space_trunk_pins), and the stage
+# stops if the rounds do not end it
+proc keep_trunk_pins_apart {min_um {rounds 6}} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set close [space_trunk_pins $min_um 0]
+        if {![llength $close]} {
+            puts "keep_trunk_pins_apart: every trunk load at least $min_um um from its driver after [expr {$round - 1}] rounds"
+            return
+        }
+        puts "keep_trunk_pins_apart: round $round, [llength $close] loads within $min_um um: [join $close {; }]"
+        space_trunk_pins $min_um 1 $round
+        detailed_placement
+    }
+    check_trunk_pins $min_um
 }
 
 # Every fourth track of the reserved layer is blocked, and only minimum-width wires fit

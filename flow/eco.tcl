@@ -1,5 +1,9 @@
 source flow/$::env(LEVEL)/backend.tcl
 load_stage 6_route
+# the top's layout hooks, as in its other back-end stages (its hold repair takes their options)
+if {[info procs source_layout_hooks] ne ""} {
+    source_layout_hooks
+}
 timing_setup_propagated
 
 # padding and clock layers for the cells and nets of a repair

@@ -70,11 +70,13 @@ proc time_shift_mode {} {
 }
 
 # Hold repair may use the delay cells, which synthesis leaves out: one stands for several
-# buffers in the crowded port strip.
+# buffers in the crowded port strip. It mends the ends under the margin, with the options
+# of the layout hooks (hold_repair_options), which keep it from padding ends that meet it.
 proc repair_hold {margin} {
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $margin
+    set options [expr {[info exists ::hold_repair_options] ? $::hold_repair_options : {}}]
+    repair_timing -hold -hold_margin $margin {*}$options
     set_dont_use $delay_cells
 }
 

@@ -54,10 +54,9 @@ repair_design
 repair_timing -setup -setup_margin 10
 repair_hold 5
 detailed_placement
+keep_trunk_pins_apart 1.0
 check_placement -verbose
 estimate_parasitics -placement
-
-check_trunk_pins 1.0
 
 report_cts -out_file $build/5_cts.cts.txt
 report_clock_sinks 5_cts
@@ -73,6 +72,7 @@ time_shift_mode
 estimate_parasitics -placement
 repair_hold 5
 detailed_placement
+keep_trunk_pins_apart 1.0
 check_placement -verbose
 estimate_parasitics -placement
 report_corner_slacks 5_cts shift

@@ -151,7 +151,13 @@ dict for {engine members} $slices {
 
 source flow/spares.tcl
 
-global_placement -timing_driven -density $placement_density
+# Timing-driven placement weights nets by slack, but keeps none of its repairs' buffers and
+# sizes. Kept, its first repair added 32% of area in repeaters, made for an ideal clock and
+# a placement still in progress: 14,236 rebuffer cells in release 1.2 and 14,313 on the
+# sources of release 1.0. The clock stage's setup repair took 8,190 of them out of 1.0's
+# layout, where two ends still missed after sizing, and none out of 1.2's, where sizing
+# alone met every end. The repairs behind the tree (cts.tcl) buffer for the built clock.
+global_placement -timing_driven -density $placement_density -keep_resize_below_overflow 0
 
 # The constraints time the last chain on ring_clk, so it holds the ring node's flops alone.
 # The core clock's flops share the chains from 80 up to it, because chains 0 to 79 pass
