@@ -217,6 +217,33 @@ def main():
             return measured, source, None
         table.add(f"idle standard-cell power, {name}", "none", idle_level)
 
+    # Release 1.3 recovers the top's repeaters and power; each figure is held below release
+    # 1.2's, from its run release-1.2-clean.
+    def top_cells(prefix, limit, fewer):
+        def judge():
+            design = final_def("cluster")
+            count = sum(1 for name, _, _ in design.components if re.match(prefix + r"\d", name))
+            return f"{count:,}", design.path, count < limit if fewer else count <= limit
+        return judge
+    table.add("rebuffer cells, cluster", "at most 7,200", top_cells("rebuffer", 7200, False))
+    table.add("hold buffers, cluster", "fewer than 2,768 (release 1.2)", top_cells("hold", 2768, True))
+
+    def idle_below_release():
+        share, measured, source = idle_share("standard")
+        return measured, source, share < 100.0 * 4.831 / 78.327
+    table.add("idle standard-cell power, cluster, against release 1.2", "below 6.168% (4.831 of 78.327 mW)",
+              idle_below_release)
+    for window, before in (("idle", 2.688), ("workload", 5.873)):
+        def top_power(window=window, before=before):
+            path, values = idle_figures()
+            key = f"{window}_top_mw"
+            try:
+                value = float(values[key])
+            except (KeyError, ValueError):
+                raise Unreadable(f"{path} has no {key}")
+            return f"{value:.3f} mW", f"{path} {key}", value < before
+        table.add(f"{window} standard-cell power, top alone, against release 1.2", f"below {before:.3f} mW", top_power)
+
     # outline
     # The outline was sized for 52% after the scan swap, before placement and its repairs,
     # which is judged; the other stages are reported beside it.

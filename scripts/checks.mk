@@ -134,7 +134,8 @@ check-targets: $(power_activity) $(power_macro_libs)
 	python3 scripts/check_targets.py --build $(CHECK_BUILD) --signoff $(CHECK_BUILD)/signoff --owncheck $(OWNCHECK_DIR) --platform $(OWNCHECK_PLATFORM)
 
 # A build tree that misses every target but the top's drop must fail each of those rows, the
-# top's own idle figure among them, and still record the engines' figure.
+# top's own idle figures and its repeater counts among them, and still record the engines'
+# figure.
 targets_cases := $(OWNCHECK_DIR)/targets_bad
 check-targets-selftest:
 	@rm -rf $(targets_cases) && python3 tests/cases/targets_bad/make_cases.py --out $(targets_cases) && \
@@ -142,7 +143,7 @@ check-targets-selftest:
 		--platform $(OWNCHECK_PLATFORM) > check.log 2>&1; then \
 		echo "targets self-test: FAIL: the check passed a bad build"; exit 1; fi; \
 	grep -E 'FAIL$$' check.log | cut -c1-40 | sed 's/^/FAIL row: /'; \
-	if grep -q '^targets: 1 passed, 16 failed$$' check.log && grep -Eq '^static IR drop, cluster .*PASS$$' check.log && \
+	if grep -q '^targets: 1 passed, 21 failed$$' check.log && grep -Eq '^static IR drop, cluster .*PASS$$' check.log && \
 		grep -Eq '^idle standard-cell power, cluster .*60\.0% .*FAIL$$' check.log && \
 		grep -Eq '^idle standard-cell power, four engines .*recorded$$' check.log; then \
 		echo "targets self-test: PASS"; else tail -3 check.log; echo "targets self-test: FAIL"; exit 1; fi

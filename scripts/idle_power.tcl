@@ -91,6 +91,47 @@ if {![llength $engine_macros]} {
     stop "no register macro found in $block_instances"
 }
 
+# The top's own standard cells by kind, for the breakdown of its figure: the clock tree
+# (buffers and gates of the clock nets), registers, repeaters that the layout put in
+# (buffers of timing, limits, hold and ports), the spare groups, and the rest. Each cell is
+# counted once, in the first kind that takes it.
+set top_kinds {clock_tree registers repeaters spares other}
+set top_cells [dict create]
+foreach kind $top_kinds {
+    dict set top_cells $kind {}
+}
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set ref [get_property $cell ref_name]
+    if {$name in $block_instances || [string match fake* $ref]} continue
+    if {[string match spare_* $name]} {
+        set kind spares
+    } elseif {[regexp {^(clkbuf|clkload|clkinv|delaybuf)} $name] || [string match ICG* $ref]} {
+        set kind clock_tree
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $ref]} {
+        set kind registers
+    } elseif {[regexp {^(rebuffer|hold|load_slew|max_length|wire|split|fanout|input|output)\d} $name]
+        || [string match port_buffer_* $name]} {
+        set kind repeaters
+    } else {
+        set kind other
+    }
+    dict lappend top_cells $kind $cell
+}
+set top_cell_count 0
+foreach kind $top_kinds {
+    incr top_cell_count [llength [dict get $top_cells $kind]]
+}
+if {![llength [dict get $top_cells registers]] || ![llength [dict get $top_cells clock_tree]]} {
+    stop "the top's registers or clock tree were not found among its $top_cell_count cells"
+}
+set spare_flops {}
+foreach cell [dict get $top_cells spares] {
+    if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+        lappend spare_flops $cell
+    }
+}
+
 proc power_of {cells} {
     sta::redirect_string_begin
     report_power -instances $cells -digits 9
@@ -185,7 +226,25 @@ foreach path $activity_files {
         set engines [expr {$engines + [power_of [get_cells $instance]]}]
     }
     set engines [expr {$engines - [power_of $engine_macros]}]
+    # the top's own cells by kind; together they must give the top's figure
+    set kinds [dict create]
+    set sum 0.0
+    foreach kind $top_kinds {
+        set cells [dict get $top_cells $kind]
+        set value [expr {[llength $cells] ? [power_of $cells] : 0.0}]
+        dict set kinds $kind $value
+        set sum [expr {$sum + $value}]
+    }
+    dict set kinds spare_flops [expr {[llength $spare_flops] ? [power_of $spare_flops] : 0.0}]
+    set top_own [expr {$standard - $engines}]
+    if {abs($sum - $top_own) > 0.001 * $top_own} {
+        stop [format "the top's cells by kind sum to %.6f mW in the %s window, not its %.6f mW" \
+            [expr {1000.0 * $sum}] $window [expr {1000.0 * $top_own}]]
+    }
+    puts [format "%s, top by kind: %s" $window [join [lmap {kind value} $kinds {
+        format "%s %.3f mW" $kind [expr {1000.0 * $value}]}] {, }]]
     dict set results $window [dict create standard $standard engines $engines top [expr {$standard - $engines}] \
+        kinds $kinds \
         clock [dict get $groups clock] sequential [dict get $groups sequential] \
         combinational [dict get $groups combinational] macro [dict get $groups macro] \
         cycles $cycles window "$start_ns $end_ns" unknown $activity_unknown_bits pins [llength $activity_pins]]
@@ -209,6 +268,9 @@ foreach window [dict keys $results] {
     set result [dict get $results $window]
     foreach key {standard top engines clock sequential combinational macro} {
         puts $file "${window}_${key}_mw [format %.6f [expr {1000.0 * [dict get $result $key]}]]"
+    }
+    dict for {kind value} [dict get $result kinds] {
+        puts $file "${window}_top_${kind}_mw [format %.6f [expr {1000.0 * $value}]]"
     }
     foreach key {cycles pins unknown} {
         puts $file "${window}_$key [dict get $result $key]"

@@ -112,15 +112,24 @@ module = "vpu_ring_regs"
 text = ["else if (counters_run)"]
 reason = "the counter clock gate opens only while the counters run, are cleared or are in reset, or with test_mode, so the final else of each counter update is reached in scan mode alone"
 
+# The top's own standard cells: release 1.1's 4,825 um2 plus the 65 um2 of the spare groups
+# that release 1.2 added. Release 1.2 held 5,428 um2, most of it repeaters that timing-driven
+# placement had put in for a placement without a clock tree (doc/timing_closure.rst,
+# section "Repairs at placement").
+[[goal]]
+figure = "cell_area_um2"
+max = 4890.0
+
 # feed points where the chip's bumps would sit: each rail every 48 um on its M9 straps,
 # three points along the strap under a 16 um pad, the VSS columns 15.2 um east of VDD's
 [power]
-# Each engine draws the standard-cell power of its own sign-off run (8.888 mW at TT on the
-# sustained workload, run on 5105687) plus the stated 1.5 mW for each of its six register
-# macros: 8.888 + 6 x 1.5 = 17.9 mW. The engine's own run counts each macro's Liberty
-# internal power as well (22.2 mW in all, 40.1 mW per engine); the drop at that figure is
-# recorded beside this one.
-macro_mw.vpu_engine = 17.9
+# Each engine draws the standard-cell power of its own sign-off run (run release-1.2-clean on
+# 3a3997b, whose engine release 1.3 keeps: 40.177 mW at TT on the sustained workload, of
+# which 31.208 mW are its register macros' Liberty power, so 8.968 mW of standard cells)
+# plus the stated 1.5 mW for each of its six register macros: 8.968 + 6 x 1.5 = 17.97 mW.
+# The engine's own run counts each macro's Liberty internal power as well (40.2 mW per
+# engine); the drop at that figure is recorded beside this one.
+macro_mw.vpu_engine = 17.97
 sources.VDD = [
     ["M9", 19.08, 13.00], ["M9", 19.08, 20.00], ["M9", 19.08, 27.00], ["M9", 19.08, 61.00],
     ["M9", 19.08, 68.00], ["M9", 19.08, 75.00], ["M9", 19.08, 109.00], ["M9", 19.08, 116.00],

@@ -1,8 +1,9 @@
 """Writes a build tree in which every target of scripts/check_targets.py is missed or can't be
 read: SLVT cells in the majority, a tall engine, a square top with wide channels, a low
 utilization, a chain of 401 flops, a chain list with a line of another format, drops over
-their shares, a cluster idle power of 60% of the workload's with the top's own figure missing,
-and bench figures below the specification."""
+their shares, a cluster idle power of 60% of the workload's with the top's own figures missing,
+a top with 7,201 rebuffer cells and 2,768 hold buffers, and bench figures below the
+specification."""
 
 import argparse
 import hashlib
@@ -36,6 +37,8 @@ def main():
     write_def(build / "engine" / "1_floorplan.def", "vpu_engine", (100008, 160002), cells)
     engines = [("u_engine0", "vpu_engine", 0, 0), ("u_engine1", "vpu_engine", 0, 145550),
                ("u_engine2", "vpu_engine", 109520, 0), ("u_engine3", "vpu_engine", 109520, 145550)] + cells
+    engines += [(f"rebuffer{index}", "BUFx2_ASAP7_75t_SL", 0, 0) for index in range(7201)]
+    engines += [(f"hold{index}", "BUFx2_ASAP7_75t_SL", 0, 0) for index in range(2768)]
     cluster_hash = write_def(build / "cluster" / "final.def", "vpu_cluster", (300024, 300024), engines)
     (build / "engine" / "views").mkdir(parents=True, exist_ok=True)
     (build / "engine" / "views" / "vpu_engine.lef").write_text(
