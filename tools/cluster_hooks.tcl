@@ -9,9 +9,10 @@ proc hold_nets_to_layers {nets layers} {
     set_net_routing -layers $layers [get_nets $nets]
 }
 
-# laypnr: hold repair mends the ends under the margin alone
+# laypnr: hold repair mends the ends under the margin alone (hooks are sourced inside a
+# procedure, so the setting is global)
 # Without -hold_missed_only, its hold repair also pads ends that meet the margin, "too
 # narrowly for coupling and variation" (RSZ-9495). At the top in release 1.2 that padding put
 # 1,809 of the 2,768 hold buffers in on the global routes for 1,632 ends that met 5 ps. The
 # constraints' derates hold the variation, and sign-off times no coupling.
-set hold_repair_options {-hold_missed_only}
+set ::hold_repair_options {-hold_missed_only}
