@@ -5,6 +5,13 @@ if {[info procs source_layout_hooks] ne ""} {
     source_layout_hooks
 }
 timing_setup_propagated
+# the top's repairs time its input ports' registers for flat timing (cluster/backend.tcl)
+proc time_level_repairs {} {
+    if {[info procs time_port_registers_for_flat_hold] ne ""} {
+        time_port_registers_for_flat_hold
+    }
+}
+time_level_repairs
 
 # padding and clock layers for the cells and nets of a repair
 set ::env(YIELD_RULES_REPORT) $build/6_eco.yield_rules.rpt
@@ -100,6 +107,7 @@ if {$func_setup < $setup_margin} {
 }
 
 time_shift_mode
+time_level_repairs
 read_eco_parasitics
 lassign [worst_slacks] shift_setup shift_hold
 puts $report "before shift_setup_ps $shift_setup shift_hold_ps $shift_hold"

@@ -69,6 +69,37 @@ proc time_shift_mode {} {
     set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 }
 
+# Hold at the registers that capture input ports, for the repair on the routed database
+# The port budgets count from the register nearest the mean clock arrival. Read with the
+# engines' views, that mean is the top's own registers'; read flat, the engines' 19,000
+# flops weigh in, and the mean came 16 ps earlier at the slow corner (402.9 against
+# 386.9 ps). A port path that the top met by 10 ps then missed by 4.6 ps in flat timing.
+# The ECO stage (eco.tcl) therefore times hold at these registers with port_hold_extra_ps
+# more uncertainty than the constraints' 8 ps. Given to the clock and route stages as well,
+# 15 ps more put 2,973 hold buffers into the top. The final report and the sign-off read
+# the constraints alone.
+set ::port_hold_extra_ps 8.0
+proc time_port_registers_for_flat_hold {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[llength [get_clocks -quiet [get_full_name $port]]] == 0} {
+            lappend inputs $port
+        }
+    }
+    set clock_pins {}
+    foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set register [get_cells -of_objects [get_property $path endpoint]]
+        lappend clock_pins {*}[get_pins -quiet -of_objects $register -filter "is_register_clock"]
+    }
+    set clock_pins [lsort -unique $clock_pins]
+    if {![llength $clock_pins]} {
+        error "time_port_registers_for_flat_hold: no register captures an input port"
+    }
+    set_clock_uncertainty -hold [expr {8.0 + $::port_hold_extra_ps}] $clock_pins
+    puts "time_port_registers_for_flat_hold: [llength $clock_pins] registers timed with $::port_hold_extra_ps ps more hold uncertainty"
+}
+
 # Hold repair may use the delay cells, which synthesis leaves out: one stands for several
 # buffers in the crowded port strip. It mends the ends under the margin, with the options
 # of the layout hooks (hold_repair_options), which keep it from padding ends that meet it.
