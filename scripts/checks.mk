@@ -166,3 +166,22 @@ check-nested-pins-selftest:
 	if $(nested_pins) --violations $(OWNCHECK_DIR)/nested_pins_bad.txt; then \
 		echo "nested pins self-test: FAIL: a marker off the pins passed"; exit 1; \
 	else echo "nested pins self-test: PASS"; fi
+
+# classes of the top's setup and hold repair buffers by the worst path through each, for the
+# run records (a report, no check): rebuffer cells at the slow corner, hold cells at the fast
+buffer_class_environment = CLASS_TOP=vpu_cluster TOP_NETLIST=$(CHECK_BUILD)/cluster/views/vpu_cluster.v \
+	TOP_SPEF=$(CHECK_BUILD)/cluster/views/vpu_cluster.spef CLASS_SDC=constraints/vpu_cluster.func.sdc
+
+# $(call buffer_classes,KIND,CORNER,ENGINE_VIEW_CORNER)
+buffer_classes = $(buffer_class_environment) CLASS_KIND=$(1) CLASS_OUT=$(OWNCHECK_DIR)/buffer_classes_$(1).txt \
+	CLASS_LIBS="$(call flat_libs,$(2)) $(CHECK_BUILD)/engine/views/vpu_engine_$(3).lib" \
+	sta -no_splash -exit -threads $(OWNCHECK_THREADS) scripts/buffer_classes.tcl > $(OWNCHECK_DIR)/buffer_classes_$(1).log 2>&1; \
+	grep -E '^(FAIL )?buffer classes' $(OWNCHECK_DIR)/buffer_classes_$(1).log && \
+	grep -q '^buffer classes: ' $(OWNCHECK_DIR)/buffer_classes_$(1).log || failed=1
+
+.PHONY: report-buffers
+report-buffers:
+	@mkdir -p $(OWNCHECK_DIR); failed=0; \
+	$(call buffer_classes,rebuffer,SS,slow); \
+	$(call buffer_classes,hold,FF,fast); \
+	test $$failed -eq 0
