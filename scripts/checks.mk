@@ -185,3 +185,9 @@ report-buffers:
 	$(call buffer_classes,rebuffer,SS,slow); \
 	$(call buffer_classes,hold,FF,fast); \
 	test $$failed -eq 0
+
+# worst slack of each level, mode and corner and the three worst paths of each mode, from the
+# sign-off runs of make signoff, for the run records (a report, no check)
+.PHONY: report-run-figures
+report-run-figures:
+	@python3 scripts/run_figures.py --signoff $(CHECK_BUILD)/signoff
