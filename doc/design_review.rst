@@ -203,3 +203,13 @@ internal checks bound in.
      - Spare cells are physical cells like taps, placed so that a block in production can
        take a metal-only ECO. The size check counts only the synthesized netlist.
      - This entry, and the spare lists in the hand-off (``make handoff``).
+   * - R21
+     - The top's timing-driven placement kept the repairs that it makes under an ideal clock,
+       and its hold repair padded ends that already met their margin: release 1.2's top held
+       14,180 rebuffer cells against release 1.1's 7,156, and 2,768 hold buffers.
+     - medium
+     - The placement keeps none of its repairs, and the top's hold repairs mend only the ends
+       under their margin. The ECO stage times the registers that capture input ports with
+       8 ps more hold, for flat timing (``doc/timing_closure.rst``).
+     - The trace runs (``runs/2026-12-21-release-1.3-trace.rst``), run release-1.3, and the
+       check-targets rows on rebuffer cells and hold buffers.
