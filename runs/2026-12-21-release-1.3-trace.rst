@@ -1,5 +1,5 @@
 Release 1.3: where the top's rebuffer cells came from (trace runs)
-=================================================================
+==================================================================
 
 Release 1.2's top held 43,289 placed cells against release 1.1's 35,626, and 14,180
 ``rebuffer`` cells against 7,156, from the same RTL. These runs looked for the input that

@@ -32,19 +32,19 @@ vpu_cluster,bench_workload_products_per_engine_cycle,7.57
 vpu_cluster,bench_workload_stall_not_ready_cycles,50926
 vpu_cluster,bench_workload_stall_nothing_offered_cycles,234
 vpu_cluster,bench_workload_start_ns,3861.28
-vpu_cluster,cell_area_um2,5427.68
+vpu_cluster,cell_area_um2,4529.61
 vpu_cluster,core_area_um2,95491.8
 vpu_cluster,die_area_um2,96846.3
 vpu_cluster,excepted_endpoints,908
 vpu_cluster,exceptions,18
-vpu_cluster,hold_slack_ns,0.01048
+vpu_cluster,hold_slack_ns,0.005139
 vpu_cluster,max_delays_ns,1.111
 vpu_cluster,period_ns,1.111
-vpu_cluster,power_mw,129.409
-vpu_cluster,setup_slack_ns,0.038711
+vpu_cluster,power_mw,129.485
+vpu_cluster,setup_slack_ns,0.0127
 vpu_cluster,synth_cells,23611
 vpu_cluster,timed_endpoints,23604
-vpu_cluster,wire_length_um,597260
+vpu_cluster,wire_length_um,592826
 vpu_cluster_eco,bench_idle_end_ns,2489.2
 vpu_cluster_eco,bench_idle_start_ns,267.196
 vpu_cluster_eco,bench_latency_load_cycles,21

@@ -46,7 +46,13 @@ release-1.2                      5a8c4d1   engine   sign-off    +18.1     0     
 release-1.2                      5a8c4d1   cluster  sign-off    +38.1     0        +9.2        0     0     5,421 cells
 release-1.2-clean                3a3997b   engine   sign-off    +18.1     0        +13.0       0     0     4,569 cells
 release-1.2-clean                3a3997b   cluster  sign-off    +38.7     0        +10.5       0     0     5,428 cells
+trace-1.0 (placement)            bf6e7c3   cluster  4_place     n/a       n/a      n/a         n/a   n/a   5,112.6 cells
+trace-1.2 (placement)            3a3997b   cluster  4_place     -336      -8,115   n/a         n/a   n/a   5,182.4 cells
+trace-no-keep                    3a3997b-  cluster  7_final     +4.2      0        n/a         n/a   n/a   4,651.6 cells
+trace-port-8                     e621192   cluster  7_final     +7.4      0        +10.1       0     0     see sign-off
+release-1.3                      c1e315a   engine   sign-off    +18.1     0        +13.0       0     0     4,569 cells
+release-1.3                      c1e315a   cluster  sign-off    +12.7     0        +5.1        0     0     4,530 cells
 ================================ ========= ======== =========== ========= ======== =========== ===== ===== =====================
 
 A source marked ``+`` ran on that commit with the back-end scripts that the next commits
-added. A sign-off marked ``*`` ran without the function, DRC and mutant checks. The records of the runs are in this folder, named by date; final-signoff is ``2026-12-20-closure-full-run.rst``, whose release runs on the same build also passed. release-1.1 is ``2026-12-20-release-1.1-eco.rst``: the functional ECO on the 1.0 layouts, whose top keeps its 1.0 database. release-1.1-clean is ``2026-12-21-release-1.1-clean-run.rst``, the run on the corrected top configuration. release-1.2-first is ``2026-12-21-release-1.2-first-run.rst``, whose top sign-off failed its electrical check on slew, release-1.2 is ``2026-12-21-release-1.2.rst``, and release-1.2-clean is ``2026-12-21-release-1.2-clean-run.rst``, the run that signed off release 1.2.
+added. A sign-off marked ``*`` ran without the function, DRC and mutant checks. The records of the runs are in this folder, named by date; final-signoff is ``2026-12-20-closure-full-run.rst``, whose release runs on the same build also passed. release-1.1 is ``2026-12-20-release-1.1-eco.rst``: the functional ECO on the 1.0 layouts, whose top keeps its 1.0 database. release-1.1-clean is ``2026-12-21-release-1.1-clean-run.rst``, the run on the corrected top configuration. release-1.2-first is ``2026-12-21-release-1.2-first-run.rst``, whose top sign-off failed its electrical check on slew, release-1.2 is ``2026-12-21-release-1.2.rst``, and release-1.2-clean is ``2026-12-21-release-1.2-clean-run.rst``, the run that signed off release 1.2. The trace runs are in ``2026-12-21-release-1.3-trace.rst``: their databases were not kept, a figure that their stage logs did not give is marked n/a, and a source marked ``-`` (trace-no-keep) ran with the placement change of 4cb5e26 alone. release-1.3 is ``2026-12-21-release-1.3-run.rst``, the run that signs off release 1.3.

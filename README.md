@@ -20,24 +20,28 @@ registers they connect to, as the legend says.
 
 ![The routed engine](doc/images/vpu_engine.png) ![Placement of the engine by unit](doc/images/vpu_engine_placement.png)
 
-The pictures were drawn by `make pictures` from the GDS and DEF of run `release-1.2-clean`
-on 3a3997b; the spare groups are among the cells marked "other".
+The pictures were drawn by `make pictures` from the GDS and DEF of run `release-1.3` on
+c1e315a; the spare groups are among the cells marked "other".
 
-**Release 1.2 is the signed-off release.** It was signed off at both levels in one clean
-run of `make signoff SIGNOFF_FLAGS=--record` on 3a3997b (run `release-1.2-clean`, 08:30 to
-10:59 UTC, record `runs/2026-12-21-release-1.2-clean-run.rst`): `vpu_engine` gave SIGNOFF
-PASS (27 passed) and `vpu_cluster` SIGNOFF PASS (29 passed), every own check passed, and
-the run's last line was `make signoff: PASS`. The release runs on the same build passed:
-`vpu_engine` 29 passed (record 47 of 47), `vpu_cluster` 30 passed (levels 1 of 1, record
-48 of 48). The engine's sign-off inside `make signoff` compared no lock of the limits, which
-was put in place for the clone after the run had started; the top's sign-off and both
-release runs compared it (2 of 2). Release 1.2 holds
-1.1's function in the sources, starts the head's scale fetch as the plan states, and is
-laid out again with spare cells at both levels (`doc/plan.rst`, Spare cells).
+**Release 1.3 is the signed-off release.** It was signed off at both levels in one clean
+run of `make signoff SIGNOFF_FLAGS=--record` on c1e315a (run `release-1.3`, 14:17 to 15:43
+UTC, record `runs/2026-12-21-release-1.3-run.rst`), with the specification's lock in place
+before the run started: `vpu_engine` gave SIGNOFF PASS (28 passed) and `vpu_cluster`
+SIGNOFF PASS (29 passed, goals 3 of 3 with the top's cell area of 4,529.6 um2 against at
+most 4,890), every own check passed, and the run's last line was `make signoff: PASS`. The
+release runs on the same build passed: `vpu_engine` 29 passed (record 47 of 47, lock 3 of
+3), `vpu_cluster` 30 passed (levels 1 of 1, goals 3 of 3, record 48 of 48, lock 3 of 3).
+Release 1.3 keeps release 1.2's
+function and engine (the engine's GDS, views and spare list have release 1.2's checksums, and its hand-off SDC files differ only in their header)
+and lays the top out again without the repeaters of its timing-driven placement: 461
+rebuffer cells against 14,180, 1,179 hold buffers against 2,768, 31,511 placed cells
+against 43,289, and a cluster idle ratio of 6.1% against 6.2%. The cause is traced in
+`runs/2026-12-21-release-1.3-trace.rst` and described in `doc/timing_closure.rst`.
 
-Release 1.1 was signed off in run `release-1.1-clean` on 62023a4
-(`runs/2026-12-21-release-1.1-clean-run.rst`), and its GDS files equal
-`runs/release-1.1.sha256`.
+Release 1.2 was signed off in run `release-1.2-clean` on 3a3997b
+(`runs/2026-12-21-release-1.2-clean-run.rst`), and release 1.1 in run `release-1.1-clean`
+on 62023a4 (`runs/2026-12-21-release-1.1-clean-run.rst`); their GDS files equal
+`runs/release-1.2.sha256` and `runs/release-1.1.sha256`.
 
 ## Releases
 
@@ -46,39 +50,48 @@ Release 1.1 was signed off in run `release-1.1-clean` on 62023a4
 | 1.0 | ab29291 (layouts of bf6e7c3) | `make finish-engine views-engine finish-cluster views-cluster` | `runs/release-1.0.sha256` | both levels, run final-signoff (`runs/2026-12-20-closure-full-run.rst`) |
 | 1.1 | 62023a4 | `make signoff` (builds 1.0, then the ECO into `build/eco`) | `runs/release-1.1.sha256` | both levels, run release-1.1-clean (`runs/2026-12-21-release-1.1-clean-run.rst`) |
 | 1.2 | 4485335 (layouts of 3a3997b) | `make signoff` | `runs/release-1.2.sha256` | both levels, run release-1.2-clean (`runs/2026-12-21-release-1.2-clean-run.rst`) |
+| 1.3 | the commit titled "Release 1.3" (layouts of c1e315a) | `make signoff` | `runs/release-1.3.sha256` | both levels, run release-1.3 (`runs/2026-12-21-release-1.3-run.rst`) |
 
 Release 1.1 was a functional ECO on 1.0's layouts (`doc/eco.rst`). Run release-1.1-clean
 rebuilt it from 62023a4 with GDS files equal to its checksum list. Release 1.2's commit
 changes only documents and run records against 3a3997b, so `make signoff` there builds the
 layouts of run release-1.2-clean; the engine's GDS and views were also equal in the earlier
-run release-1.2 on 5a8c4d1.
+run release-1.2 on 5a8c4d1. Release 1.3's commit changes only documents, run records and
+report targets against c1e315a, so `make signoff` there builds the layouts of run
+release-1.3.
 
 ## Targets and results
 
-Release 1.1's figures, from run `release-1.1-clean` on 62023a4 unless a row names another run,
-and release 1.2's from run `release-1.2-clean` on 3a3997b unless a row names another.
+Release 1.2's figures are from run `release-1.2-clean` on 3a3997b and release 1.3's from run
+`release-1.3` on c1e315a, unless a row names another run. Release 1.1's are in
+`runs/2026-12-21-release-1.2-clean-run.rst`.
 
-| Target | Limit | Release 1.1 | Release 1.2 |
+| Target | Limit | Release 1.2 | Release 1.3 |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, slack >= 0 | engine +11.6 ps; top +29.0 ps; flat +11 ps (check-flat-timing-eco) | engine +18.1 ps; top +38.7 ps; flat +18 ps |
-| Hold, every mode and corner | slack >= 0 | engine +13.5 ps; top +7.5 ps (FF, both modes); flat +9 ps (func FF), +12 ps (shift FF) | engine +13.0 ps; top +10.5 ps (FF, both modes); flat +10 ps (func FF), +11 ps (shift FF) |
+| Core clock, setup at SS | 1.111 ns, slack >= 0 | engine +18.1 ps; top +38.7 ps; flat +18 ps | engine +18.1 ps; top +12.7 ps; flat +18 ps |
+| Hold, every mode and corner | slack >= 0 | engine +13.0 ps; top +10.5 ps (FF, both modes); flat +10 ps (func FF), +11 ps (shift FF) | engine +13.0 ps; top +5.1 ps (FF, both modes); flat +4 ps (func SS), +5 ps (func FF), +6 ps (shift FF) |
 | Sustained MXFP8 workload | >= 85% of peak | 94.68% (17,304 cycles, 7.57 products per engine and cycle, LANES = 2) | 94.68% (17,304 cycles) |
-| Workload at other lane counts | every bench run passes; rate rises with the lanes | 2 lanes 7.57, 3 lanes 9.72 (81.03% of the nominal peak), 4 lanes 13.68 products per engine and cycle | the same; all 36 runs pass, the new scale_fetch test included |
-| Head scale fetch | as soon as its scale register has no pending write | 48 fetches held 700 cycles in the scale_fetch test (the new probe on the 1.1 RTL, the probe self-test's bad case) | 0 held (`make check-probes`); the scale_fetch test takes 7,464 cycles at two lanes, 7,473 on the 1.1 RTL |
+| Workload at other lane counts | every bench run passes; rate rises with the lanes | 2 lanes 7.57, 3 lanes 9.72 (81.03% of the nominal peak), 4 lanes 13.68 products per engine and cycle; all 36 runs pass | the same |
+| Head scale fetch | as soon as its scale register has no pending write | 0 held (`make check-probes`) | 0 held |
 | Issue to accumulator write | <= 12 cycles | 11 (`.vf`), 12 (`.vv`) | 11, 12 |
-| L1 load to register write | <= 10 cycles | at most 10 | at most 10 |
-| Engine cells | about 24,000 (LANES 2 to 4) | 28,875 synthesized at LANES = 2; 32,103 placed | 29,004 synthesized; 32,534 in the final DEF without fillers and taps, 390 of them spares |
-| Spare cells | groups within 15 um (engine), 35 um (top) of every cell, <= 2% of the cell area | none | engine 30 groups, 390 cells, 42.43 um2 (0.94%), farthest cell 13.38 um; top 46 groups, 598 cells, 65.06 um2 (1.21%), farthest 34.34 um |
-| Engine pins and abstract | release 1.1's | | hand-off LEF equal to 1.1's (`make check-abstract-release`) |
-| Engine utilization, aspect | 52%, <= 1.5 | 52.5% after the scan swap; 89.7 x 125.6 um, 1.40 | 52.6% after the scan swap without spares, 53.0% with them |
+| L1 load to register write | <= 10 cycles | at most 10 | at most 10 (8 in check-targets) |
+| Engine cells | about 24,000 (LANES 2 to 4) | 29,004 synthesized; 32,534 in the final DEF without fillers and taps, 390 of them spares | the same engine |
+| Top standard-cell area | at most 4,890 um2 (release 1.1's 4,825 and the spare cells' 65), a goal of the sign-off | 5,427.7 um2 | 4,529.6 um2 |
+| Top rebuffer cells | at most 7,200 | 14,180 | 461 |
+| Top hold buffers | fewer than release 1.2's | 2,768 | 1,179 |
+| Top placed cells | | 43,289 | 31,511 |
+| Spare cells | groups within 15 um (engine), 35 um (top) of every cell, <= 2% of the cell area | engine 30 groups, 390 cells, 42.43 um2 (0.94%), farthest cell 13.38 um; top 46 groups, 598 cells, 65.06 um2 (1.21%), farthest 34.34 um | engine the same; top 46 groups, 598 cells, 65.06 um2 (1.46%), farthest 34.13 um |
+| Engine pins and abstract | release 1.1's | hand-off LEF equal to 1.1's (`make check-abstract-release`) | the same |
+| Engine utilization, aspect | 52%, <= 1.5 | 52.6% after the scan swap without spares, 53.0% with them; 1.40 | the same |
 | Top outline | 1.25:1, channels <= 12 um | 347.6 x 278.6 um (1.247), 11.86 um | the same |
-| SLVT share | <= 32% of cells | 0% at both levels | 0% at both levels (32,528 and 43,289 cells) |
-| Idle standard-cell power, cluster | <= 15% of the workload's | 5.4% (4.210 of 77.396 mW), an estimate on the low side | 6.2% (4.831 of 78.327 mW), an estimate on the low side |
-| Static IR drop | 3% per rail: engine 1%, top 2% | engine 0.67%; top 1.10% (VSS) | engine 0.66%; top 1.10%; both 1.77% |
-| Scan chains | <= 400 flops | engine 240, top 352; every chain shifts | engine 242, top 355 (check-floorplan), spare flops included; every chain shifts |
-| Yield rules on the routed database | trunks on their layers, padding, reserved tracks | all pass at both levels | all pass at both levels; longest clock stub below the clock layers 0.282 um (engine), 0.352 um (top) |
+| SLVT share | <= 32% of cells | 0% at both levels (32,528 and 43,289 cells) | 0% at both levels (32,528 and 31,511 cells) |
+| Idle standard-cell power, cluster | <= 15% of the workload's, and below release 1.2's from 1.3 on | 6.2% (4.831 of 78.327 mW), an estimate on the low side | 6.1% (4.764 of 77.950 mW); the spare flops draw 0.056 mW of it |
+| Top's own standard-cell power | below release 1.2's | idle 2.688 mW, workload 5.873 mW | idle 2.621 mW, workload 5.456 mW |
+| Static IR drop | 3% per rail: engine 1%, top 2% | engine 0.66%; top 1.10%; both 1.77% | engine 0.66%; top 1.11%; both 1.77% |
+| Scan chains | <= 400 flops | engine 242, top 355 (check-floorplan), spare flops included; every chain shifts | the same |
+| Yield rules on the routed database | trunks on their layers, padding, reserved tracks | all pass at both levels; longest clock stub below the clock layers 0.282 um (engine), 0.352 um (top) | all pass at both levels; longest stub 0.282 um (engine), 0.304 um (top) |
 | Deck | no judged marker | engine 0; top 0 | engine 0; top 0 |
-| Mutants | the sign-off's bars | engine 27 of 30 and 16 of 20; top 28 of 30 and 17 of 20 | engine 27 of 30 and 16 of 20 |
+| Mutants | the sign-off's bars | engine 27 of 30 and 16 of 20 | engine 27 of 30 and 16 of 20; top 28 of 30 and 17 of 20 |
 
 Figures come from the runs in `runs/table.rst`, each with its record in `runs/`, and
 `runs/signoff.csv` holds the sign-off's recorded figures. The register and L1 macros have
@@ -87,7 +100,7 @@ figure that includes them (timing through a macro, power, drop) is an estimate.
 
 ## Signed off and open
 
-Signed off: release 1.2 at both levels (run `release-1.2-clean`), and releases 1.1 and 1.0
+Signed off: release 1.3 at both levels (run `release-1.3`), and releases 1.2, 1.1 and 1.0
 before it.
 
 Open: nothing; `signoff/pending` is empty.
@@ -103,10 +116,15 @@ Known weaknesses, not on the open list:
   the ratio is an estimate on the low side.
 - The flow's repairs see no slew on the scan enable and test mode trees, which the case
   analysis holds constant; the routed-database ECO stage repairs them with the two ports free.
-- The top's timing-driven global placement keeps 14,236 rebuffer cells (its first repair
-  added 32.6% of area at an overflow of 0.33), twice release 1.1's. The spare cells are not
-  the cause (placed without them, 14,314); the cause of the rise was not traced, and the
-  extra cells are part of the idle figure's rise from 5.4% to 6.2%.
+- The top keeps less slack than release 1.2's: +12.7 ps of setup at SS and +5.1 ps of hold
+  at FF at sign-off, and +4 ps of hold in flat timing (func SS), since its hold repairs no
+  longer pad ends that meet their margin.
+- The top's tree clocks its registers later than the engines' flops (431 ps against about
+  387 ps on average at SS), so paths from input ports into the port slices need hold
+  buffers, and flat timing counts the port budgets from a mean clock arrival 16 ps earlier
+  than the top's own. The ECO stage gives the 2,026 registers that capture input ports 8 ps
+  more hold margin than the constraints for that reason (`doc/timing_closure.rst`); the tree
+  itself is not rebuilt to the engines' insertion delay.
 - The top's clock stage keeps each trunk load 1 um from its driver's output pin, since the
   router joins close pins below the clock layers (`doc/yield_rules.rst`); the engine's has no
   such step, and its routed database passes with eleven pairs closer than that.
@@ -144,6 +162,7 @@ read from `$FLOW_HOME/platforms/asap7`, and nothing of the kit is copied here.
 | `make check-fourstate`, `check-probes`, `check-lanes`, `check-scan-engine`, `check-scan-cluster`, `check-rules-engine`, `check-rules-cluster`, `check-floorplan-engine`, `check-floorplan-cluster`, `check-spares-engine`, `check-spares-cluster`, `check-flat-timing`, `check-targets`, `check-abstract-tracks`, `check-abstract-release`, `check-handoff-integration` | an own check; each has a self-test on its bad cases (`-selftest`) |
 | `make eco-engine` and the other `eco-` targets | a functional ECO on the routed layouts, while a change list is pending (`doc/eco.rst`) |
 | `make pictures` | the pictures in `doc/images` |
+| `make report-buffers`, `make report-run-figures` | reports for the run records: the top's rebuffer and hold cells by class, and the sign-off runs' slack and worst paths |
 
 `build/` holds every result and is never committed.
 
