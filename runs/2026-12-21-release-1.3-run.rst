@@ -213,4 +213,4 @@ their bodies equal those of release 1.2's hand-off, built again from 3a3997b. ``
 figures, and the pictures in ``doc/images`` come from this run.
 
 The test command, ``.ci/run`` on a clean clone of c84928c with an empty home folder, passed
-23 of 23 steps in 1,143 s, from 15:51 UTC.
+23 of 23 steps in 1,143 s, from 15:49 UTC.
