@@ -243,8 +243,8 @@ Not run or not judged
   top).
 - The sign-off's frozen check does not run at the top (``signoff/pending``); the DEF
   comparison stands in.
-- The lock check read N/A in the make signoff run, because no ``../shared`` lay beside the
-  clone; the release runs ran with it and passed it.
+- The lock check read N/A in the make signoff run, because the specification's lock was not
+  in place beside the clone; the release runs ran with it and passed it.
 - The head's scale fetch waits for every source register of the head instruction, not only
   the scale register (seen by a scratch probe; not fixed here, no check added).
 
@@ -253,7 +253,7 @@ Release runs
 
 ``signoff run signoff/vpu_engine_eco.toml --release -j 6 --out
 build/signoff/vpu_engine_eco-release`` and the same for ``vpu_cluster_eco`` (``-j 8``) ran on
-the run's build after its sign-off steps, with ``../shared`` beside the clone::
+the run's build after its sign-off steps, with the specification's lock in place::
 
     vpu_engine_eco   SIGNOFF PASS vpu_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
                      (record 47 of 47)
