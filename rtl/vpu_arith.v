@@ -75,13 +75,23 @@ module vpu_arith #(
     reg         scale_fill [0:1];
     reg [127:0] scale_data [0:1];
 
+    // The spacing check marks the accumulators of a row that a beat covers. A quarter of a row
+    // (32 bits) holds one FP32 or two BF16 accumulators. With an even LANES every beat starts
+    // on an even element, so a BF16 beat covers whole quarters, and the marks are the four
+    // quarters. With an odd LANES a beat boundary can split a quarter (elements 2 and 3 at
+    // three lanes), so the marks are the eight halves of the row: a BF16 accumulator marks
+    // its half, an FP32 accumulator both halves of its quarter. The mask names keep the word
+    // quarters for either unit.
+    localparam SPLIT = (LANES % 2) != 0;
+    localparam UNITS = SPLIT ? 8 : 4;
+
     // beat pipeline: stage 1 is the read edge, stage 7 the write cycle
     reg             stage_valid [1:7];
     reg [1:0]       stage_owner [1:7];
     reg [3:0]       stage_first [1:7];
     reg [LANES-1:0] stage_active [1:7];
     reg [5:0]       stage_row [1:7];
-    reg [3:0]       stage_quarters [1:7];
+    reg [UNITS-1:0] stage_quarters [1:7];
     reg             stage_wide [1:7];
     reg             stage_zero [1:3];
     reg [LANES-1:0] stage_loop [1:3];
@@ -181,16 +191,28 @@ module vpu_arith #(
         crosses_row = wide ? ({1'b0, first_element[2:0]} + offset > 7) : ({1'b0, first_element[1:0]} + offset > 3);
     endfunction
 
-    // accumulator quarters that a beat's active lanes cover in the row after its first
-    function automatic [3:0] next_row_quarters(input [3:0] first_element, input wide, input [LANES-1:0] lanes);
+    // mark of the accumulator of one element
+    function automatic [UNITS-1:0] unit_mark(input [4:0] element, input wide);
+        reg [2:0] half;
+        begin
+            half = wide ? element[2:0] : {element[1:0], 1'b0};
+            if (SPLIT)
+                unit_mark = {{(UNITS - 2){1'b0}}, ~wide, 1'b1} << half;
+            else
+                unit_mark = {{(UNITS - 1){1'b0}}, 1'b1} << half[2:1];
+        end
+    endfunction
+
+    // marks of the accumulators that a beat's active lanes cover in the row after its first
+    function automatic [UNITS-1:0] next_row_quarters(input [3:0] first_element, input wide, input [LANES-1:0] lanes);
         integer lane;
         reg [4:0] element;
         begin
-            next_row_quarters = 4'd0;
+            next_row_quarters = {UNITS{1'b0}};
             for (lane = 0; lane < LANES; lane = lane + 1) begin
                 element = {1'b0, first_element} + lane;
                 if (ROW_CROSSING && lanes[lane] && crosses_row(first_element, wide, lane))
-                    next_row_quarters = next_row_quarters | (4'd1 << (wide ? element[2:1] : element[1:0]));
+                    next_row_quarters = next_row_quarters | unit_mark(element, wide);
             end
         end
     endfunction
@@ -200,31 +222,31 @@ module vpu_arith #(
     wire write_crossing = ROW_CROSSING && crosses_row(stage_first[7], stage_wide[7], LANES - 1);
 
     wire [LANES-1:0] active;
-    wire [3:0] quarter_hit [0:LANES-1];
+    wire [UNITS-1:0] quarter_hit [0:LANES-1];
     generate
         for (k = 0; k < LANES; k = k + 1) begin : g_active
             wire [4:0] element = {1'b0, first} + k;
-            wire [1:0] quarter = head_wide ? element[2:1] : element[1:0];
             assign active[k] = (element < queue_vl[0]);
-            assign quarter_hit[k] = (ROW_CROSSING && crosses_row(first, head_wide, k)) ? 4'd0 : 4'd1 << quarter;
+            assign quarter_hit[k] = (ROW_CROSSING && crosses_row(first, head_wide, k)) ? {UNITS{1'b0}} :
+                                    unit_mark(element, head_wide);
         end
     endgenerate
 
-    reg [3:0] quarters;
+    reg [UNITS-1:0] quarters;
     integer q;
     always @(*) begin
-        quarters = 4'd0;
+        quarters = {UNITS{1'b0}};
         for (q = 0; q < LANES; q = q + 1)
             quarters = quarters | quarter_hit[q];
     end
 
-    wire [3:0] quarters_next = next_row_quarters(first, head_wide, active);
+    wire [UNITS-1:0] quarters_next = next_row_quarters(first, head_wide, active);
 
     // accumulator spacing: exactly three beats uses the loop, six or more reads the file
     wire [5:1] overlap;
     generate
         for (k = 1; k < 6; k = k + 1) begin : g_overlap
-            wire [3:0] stage_next = next_row_quarters(stage_first[k], stage_wide[k], stage_active[k]);
+            wire [UNITS-1:0] stage_next = next_row_quarters(stage_first[k], stage_wide[k], stage_active[k]);
             wire row_equal = (stage_row[k] == acc_row);
             wire row_after = (stage_row[k] == acc_row + 6'd1);
             wire row_before = (stage_row[k] + 6'd1 == acc_row);

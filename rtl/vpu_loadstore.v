@@ -141,7 +141,13 @@ module vpu_loadstore (
     wire new_word = strided ? (element_byte[2:0] == 3'd0) : (unit_byte < {1'b0, length});
     wire load_go = (~new_word | (reserved < 3'd4)) & (in_flight < 5'd8);
     wire store_go = strided ? (element_row < row_have) : ((unit_row >= rows_total) | (unit_row < row_have));
-    wire request_valid = remaining & (is_store ? store_go : load_go);
+    // Writes owed to the banks: taken into the request slice and not yet answered by
+    // l1_write_done. The engine's ports set no bound on the write-done delay, so the unit sets
+    // its own: a store takes no new request into the slice while 15 writes are owed, and the
+    // count never passes 15.
+    reg [3:0] writes_out;
+    wire writes_full = (writes_out == 4'd15);
+    wire request_valid = remaining & (is_store ? (store_go & ~writes_full) : load_go);
     wire request_ready;
     wire transfer = request_valid & request_ready;
 
@@ -400,20 +406,17 @@ module vpu_loadstore (
         end
     end
 
-    // writes from the request slice to the bank, at most two in each slice and one completing
-    reg [2:0] writes_out;
-
     always @(posedge unit_clk) begin
         if (!rst_n)
-            writes_out <= 3'd0;
+            writes_out <= 4'd0;
         else
-            writes_out <= writes_out + {2'd0, transfer & is_store} - {2'd0, l1_write_done};
+            writes_out <= writes_out + {3'd0, transfer & is_store} - {3'd0, l1_write_done};
     end
 
     // a scalar result waits until every earlier store is in the banks
-    assign store_pending = (in_valid & in_store) | (active & is_store) | (writes_out != 3'd0);
+    assign store_pending = (in_valid & in_store) | (active & is_store) | (writes_out != 4'd0);
 
     assign busy = in_valid | active | l1_req_valid | response_valid | (queue_count != 3'd0) |
-                  row_pending | (slots_out != 3'd0) | (writes_out != 3'd0);
+                  row_pending | (slots_out != 3'd0) | (writes_out != 4'd0);
 
 endmodule
