@@ -163,7 +163,9 @@ Edge                    At the pins
 3                       ``issue_ready`` and the AXI ready outputs fall to 0. A transfer on this edge
                         is still accepted and then abandoned.
 4                       the top's logic is in reset, readies stay 0 while the reset lasts, and ring
-                        accesses are answered with status ``CORE_RESET``
+                        accesses are answered with status ``CORE_RESET``. ``result_valid``,
+                        ``axi_bvalid`` and ``axi_rvalid`` are 0 from this edge until a transfer
+                        accepted after the release is answered.
 5                       the engines are in reset
 ======================= =============================================================================
 

@@ -63,7 +63,9 @@ Core reset alone
         registers capture the reset; a transfer on this edge is still accepted and then
         abandoned
   4     the top's logic is reset; readies are 0 on this edge and on every edge while the
-        reset lasts; each engine's reset stage captures the reset
+        reset lasts; each engine's reset stage captures the reset; ``result_valid``,
+        ``axi_bvalid`` and ``axi_rvalid`` are 0 from this edge until a transfer accepted
+        after the release is answered
   5     the engines' logic is reset
   ===== ==================================================================================
 
@@ -162,10 +164,10 @@ encoding is illegal. An illegal instruction has no effect and returns a result w
 ``result_error`` = 1 and data 0. It is also illegal to issue a vector instruction other than
 ``vsetvl*`` while ``vill`` is set, to write a read-only CSR (``csrrw*`` to it, or ``csrrs*``
 and ``csrrc*`` with a nonzero ``rs1`` field or immediate), to name an unknown CSR, to name
-an odd register for a register group of two, to overlap ``vd`` and ``vs2`` in a slide up, to
-let the ``vd`` of ``vmxdotp.ww`` or ``.wf`` overlap the upper register of a source pair (the
-rule of RVV 1.0 for narrowing instructions, section 5.2), or to issue ``vmxdotp`` while
-``vmxfmt`` = 3.
+an odd register for a register group of two, to name an odd ``vss`` for ``.vv`` or ``.ww``,
+to overlap ``vd`` and ``vs2`` in a slide up, to let the ``vd`` of ``vmxdotp.ww`` or ``.wf``
+overlap the upper register of a source pair (the rule of RVV 1.0 for narrowing instructions,
+section 5.2), or to issue ``vmxdotp`` while ``vmxfmt`` = 3.
 
 vsetvl
   The supported ``vtype`` values have ``vsew`` 001 (SEW = 16) or 010 (SEW = 32),
@@ -302,7 +304,8 @@ Arithmetic unit and lanes
 
 The arithmetic unit processes ``LANES`` accumulator elements per cycle (a beat). At SEW = 32
 with four lanes a ``vmxdotp`` takes two beats (elements 0 to 3, then 4 to 7), and at SEW = 16
-four beats. A beat reads half a register of ``vd`` on port 0 and of ``vs2`` on port 1.
+four beats. A ``vmxdotp`` takes ceil(``vl``/``LANES``) beats, and none when ``vl`` = 0. A beat
+reads half a register of ``vd`` on port 0 and of ``vs2`` on port 1.
 
 Each register row holds four operand words, and four FP32 or eight BF16 accumulators, two
 words or four accumulators in each bank. Where ``LANES`` does not divide four, as with three
@@ -429,9 +432,10 @@ An engine works on tiles of 16 rows by 8 columns, with ``vl`` = 8 and the 16 acc
 in v0 to v15. For each of the 32 hardware blocks ``k`` it loads the block of B with
 ``vlse32.v`` (stride 128 bytes) into one of three rotating registers (v16 to v18), loads the
 scales of each new software block with ``vle16.v`` into one of two registers (v20, v21), and
-issues 16 ``vmxdotp.vf``, the first of each tile with ``z`` = 1. Three B registers let a load
-overwrite a register whose last reader was dispatched 32 cycles earlier. At the end of a
-tile the 16 accumulators are stored with ``vse32.v``.
+issues 16 ``vmxdotp.vf``, the first of each tile with ``z`` = 1. The loads of each block are
+issued one block ahead, before the 16 ``vmxdotp.vf`` of the block before it. Three B
+registers let a load overwrite a register whose last reader was dispatched 32 cycles
+earlier. At the end of a tile the 16 accumulators are stored with ``vse32.v``.
 
 Clock gating, scan and power
 ----------------------------

@@ -5,7 +5,8 @@ The cluster is one node of the chip's 32-bit register ring, which runs on ``ring
 node forwards the ring's traffic, takes the requests addressed to its ``cluster_id`` and
 answers each with one response. The registers behind it are in the ``clk`` domain and are
 reached through a request and acknowledge handshake across the two clocks. The ring has no
-back-pressure, and the ring master sends one request at a time and waits for its response.
+back-pressure, and the ring master sends one request at a time and waits for its response,
+so at most one packet is on the ring, and every packet is followed by a cycle without a word.
 
 Packet format
 -------------
@@ -56,10 +57,12 @@ arrives is held in one register and leaves one cycle later than it would have, a
 every word behind it until a cycle without an arriving word. Forwarded words are never
 reordered or lost.
 
-With ``clk`` at its functional frequency, the response header leaves at the earliest seven
-``ring_clk`` cycles after the request's header arrived, where a forwarded word would have
-left after one. The node takes a new request whose header arrives nine or more cycles after
-the last one it took. Forwarded traffic and a slower ``clk`` add to both.
+With ``clk`` at its functional frequency and no word arriving or held, the response header
+leaves seven ``ring_clk`` cycles after the request's header arrived, where a forwarded word
+would have left after one. Forwarded traffic and a slower ``clk`` delay it. The node takes a
+new request whose header arrives two or more cycles after its last response header left,
+which in a quiet ring at the functional ``clk`` is nine cycles after the last request it
+took. A slower ``clk`` adds to this.
 
 Register map
 ------------
@@ -123,7 +126,8 @@ STATUS (0x008)
   The flags are sampled one ``clk`` cycle after the engines and the port report them. While
   an engine clears its register file after a core reset its bit reads 0, so STATUS reads
   0x0000_0010 until the engines are done, about 70 cycles after the reset ends, and
-  0x0000_003F once they are idle.
+  0x0000_003F once they are idle. A result that an engine has not yet delivered at its own
+  port counts as in flight. The cluster's issue and result pin slices are not counted.
 
 ERROR (0x00C)
   ===== ============ ======================================================
@@ -188,10 +192,12 @@ clears ERROR, SCRATCH, COUNTER_CONTROL and the counters. A ring reset alone chan
 them.
 
 A ring reset resets the node and both sides of the crossing. An access in flight is
-abandoned and gets no response. While the node is in reset it sends nothing, and every word
-that arrives is lost. The node leaves reset two ``ring_clk`` edges after ``ring_rst_n``
-rises. If a word arrived in the last cycle of the reset, the word after it is taken as that
-header's data word and is forwarded unchanged.
+abandoned and gets no response. It may have been performed, so a resent write can take
+effect twice, and a resent W1C of ERROR or counter clear can also clear what occurred in
+between. While the node is in reset it sends nothing, and every word that arrives is lost.
+The node leaves reset two ``ring_clk`` edges after ``ring_rst_n`` rises. A word that arrived
+in the last cycle of the reset is counted as a header, whatever came before it, and the
+word after it is taken as its data word and forwarded unchanged.
 
 Driver sequence
 ---------------
@@ -203,3 +209,6 @@ Driver sequence
 3. Check the status. CORE_RESET means that the access was not performed, and it can be
    repeated once the core domain has left reset.
 4. After a ring reset of this cluster, an access that has no response must be sent again.
+   An access in flight is abandoned and gets no response. It may have been performed, so a
+   resent write can take effect twice, and a resent W1C of ERROR or counter clear can also
+   clear what occurred in between.
