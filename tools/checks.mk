@@ -10,7 +10,8 @@ simulate = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --c
 activity_dump = --timescale 1ns/1ps -vcd $(1) +vcd_arrays
 
 .PHONY: check-fourstate check-fourstate-selftest check-scan-engine check-scan-cluster check-scan-selftest \
-	check-probes check-probes-selftest check-lanes check-lanes-selftest
+	check-probes check-probes-selftest check-lanes check-lanes-selftest check-engine-benches \
+	check-engine-benches-selftest equiv-arith-lanes equiv-arith-lanes-selftest
 
 # four-state reset check: the cluster RTL from unknown state and from random state, and the
 # stitched engine netlist
@@ -290,3 +291,77 @@ check-lanes-selftest:
 		fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "lanes self-test: PASS"; else echo "lanes self-test: FAIL"; exit 1; fi
+
+# engine benches: the store fence at each lane count and write-done delay, where a delay of 1
+# is the control that keeps at most one write owed, and the accumulate beats at three lanes
+ENGINE_BENCH_SEED ?= 1
+FENCE_LANES ?= 2 4
+FENCE_DELAYS ?= 1 8 20
+BEATS_LANES ?= 3
+BEATS_DELAY ?= 1
+engine_bench_dir := $(CHECKS_DIR)/engine
+
+# $(call engine_bench_run,RUN_DIR,RTL_DIR,BENCH,LANES,DELAY)
+engine_bench_run = mkdir -p $(1) && start=$$SECONDS && log=$(1)/$(3).lanes$(4).delay$(5).log && rm -f $$log && \
+	{ $(call simulate,$(1)) $(2)/*.v models/fakeregfile_64x64.v tests/engine/tb_engine_$(3).sv --top tb_engine_$(3) \
+	-GLANES=$(4) --seed $(ENGINE_BENCH_SEED) +write_delay=$(5) > $$log 2>&1; status=$$?; seconds=$$((SECONDS - start)); \
+	grep -h '^FIGURE' $$log | sed "s/^/$(3) lanes $(4): /"; \
+	if [ $$status -eq 0 ] && grep -q "^$(3): PASS" $$log && ! grep -q "^FAIL $(3):" $$log; then \
+		echo "pass $(3) lanes $(4) delay $(5): $$(grep -m1 "^$(3): PASS" $$log), $$seconds s"; \
+	else \
+		grep -h "^FAIL $(3):" $$log | head -8; \
+		echo "FAIL $(3) lanes $(4) delay $(5): the run did not pass (exit $$status, $$seconds s, log $$log)"; false; \
+	fi; }
+
+check-engine-benches:
+	@failed=0; runs=0; start=$$SECONDS; \
+	for lanes in $(FENCE_LANES); do for delay in $(FENCE_DELAYS); do \
+		runs=$$((runs + 1)); ( $(call engine_bench_run,$(engine_bench_dir),rtl,fence,$$lanes,$$delay) ) || failed=1; \
+	done; done; \
+	for lanes in $(BEATS_LANES); do \
+		runs=$$((runs + 1)); ( $(call engine_bench_run,$(engine_bench_dir),rtl,beats,$$lanes,$(BEATS_DELAY)) ) || failed=1; \
+	done; \
+	[ $$runs -gt 0 ] || { echo "engine benches: FAIL: no runs"; exit 1; }; \
+	echo "engine benches: $$runs runs, $$((SECONDS - start)) s"; \
+	if [ $$failed -eq 0 ]; then echo "engine benches: PASS"; else echo "engine benches: FAIL"; exit 1; fi
+
+# Each patched copy must fail its bench with the bench's own message: a write counter that
+# wraps at eight lets a result pass its stores at a write-done delay of 8, and accumulator
+# marks on 32-bit quarters make BF16 beats at three lanes wait for write-back.
+engine_bench_bugs := write_count_3bit:fence:2:8:^FAIL.fence:.*write-done.pulses.owed \
+	beat_quarters:beats:3:1:^FAIL.beats:.z0:.36.beats.took
+engine_bench_copy := $(CHECKS_DIR)/engine_selftest
+
+check-engine-benches-selftest:
+	@failed=0; \
+	for entry in $(engine_bench_bugs); do \
+		bug=$${entry%%:*}; rest=$${entry#*:}; bench=$${rest%%:*}; rest=$${rest#*:}; lanes=$${rest%%:*}; \
+		rest=$${rest#*:}; delay=$${rest%%:*}; expected=$${rest#*:}; copy=$(engine_bench_copy)/$$bug; \
+		rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && \
+		patch -s -p1 -d $$copy < tests/engine/$$bug.patch || { echo "$$bug: the patch does not apply"; failed=1; continue; }; \
+		if ( $(call engine_bench_run,$$copy,$$copy/rtl,$$bench,$$lanes,$$delay) ) > $$copy/check.log 2>&1; then \
+			echo "$$bug: the $$bench bench passed the RTL with tests/engine/$$bug.patch applied"; failed=1; \
+		elif grep -Eq "$$expected" $$copy/check.log; then \
+			echo "$$bug: caught: $$(grep -Eh "$$expected" $$copy/check.log | head -1)"; \
+			grep -h 'FIGURE' $$copy/check.log | sed "s/^/$$bug: /"; \
+		else \
+			cat $$copy/check.log; echo "$$bug: the $$bench bench failed, but without '$$expected'"; failed=1; \
+		fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "engine benches self-test: PASS"; else echo "engine benches self-test: FAIL"; exit 1; fi
+
+# The arithmetic unit before and after the spacing mend for odd lane counts, proved equal at
+# even lane counts, where the mend must change nothing. The self-test proves a reference whose
+# quarter index is read one bit too low and must find a difference at two lanes.
+EQUIV_ARITH_LANES ?= 2 4
+equiv_arith_dir := $(CHECKS_DIR)/equiv_arith
+
+# $(call equiv_arith,RUN,EXPECT,LANES,GOLDEN_PATCH)
+equiv_arith = THREADS=$(THREADS) tools/equiv_arith.sh $(equiv_arith_dir)/$(1) $(2) "$(3)" "$(SLOW_LIBS)" \
+	"$(DONT_USE_CELLS)" tests/engine/beat_quarters.patch $(4)
+
+equiv-arith-lanes:
+	@$(call equiv_arith,proof,equal,$(EQUIV_ARITH_LANES))
+
+equiv-arith-lanes-selftest:
+	@$(call equiv_arith,selftest,different,2,tests/engine/arith_spacing_off_by_one.patch)
