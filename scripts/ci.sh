@@ -44,6 +44,8 @@ lane_checks() {
     step fourstate 900 make check-fourstate
     step lanes 1200 make check-lanes
     step lanes-bad-cases 900 make check-lanes-selftest
+    step engine-benches 900 make check-engine-benches
+    step engine-benches-bad-cases 900 make check-engine-benches-selftest
     step floorplan-bad-case 300 scripts/check_floorplan_selftest.sh
     step rule-restrictions-bad-cases 300 make check-rule-restrictions-selftest
     step abstract-tracks-bad-cases 300 make check-abstract-tracks-selftest
@@ -72,7 +74,7 @@ lane_flow() {
 
 # every step that must report, so that a lane cut short still counts what it did not run
 expected="lock engine-design-bench probes-bad-cases probes fourstate-bad-cases fourstate lanes lanes-bad-cases
-floorplan-bad-case rule-restrictions-bad-cases abstract-tracks-bad-cases targets-bad-cases
+engine-benches engine-benches-bad-cases floorplan-bad-case rule-restrictions-bad-cases abstract-tracks-bad-cases targets-bad-cases
 cluster-design-bench-mutants flow flow-bad-cases floorplan engine-early-def engine-early equivalence
 engine-views cluster-synthesis cluster-early rule-restrictions"
 
