@@ -194,7 +194,7 @@ signoff_needed := finish-engine views-engine finish-cluster views-cluster
 # The RTL benches need no layout and run beside the levels. The four-state check also
 # simulates the placed engine netlist, so it runs in order once the engine is built.
 signoff_rtl_steps := check-probes check-lanes check-probes-selftest check-lanes-selftest \
-	check-engine-benches check-engine-benches-selftest \
+	check-engine-benches check-engine-benches-selftest equiv-arith-lanes equiv-arith-lanes-selftest \
 	check-fourstate-selftest
 
 .PHONY: signoff

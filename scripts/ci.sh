@@ -34,7 +34,8 @@ step() {
 # --out folders, the own benches build in build/checks, and the flow lane owns build/engine
 # and build/cluster. Each lane takes THREADS cores.
 
-# lane 1: specification, the engine's bench and the own benches with their deliberate bugs
+# lane 1: specification, the engine's bench, the own benches with their deliberate bugs, and
+# the arithmetic unit's equivalence across the spacing mend
 lane_checks() {
     step lock 120 signoff lock
     step engine-design-bench 1800 signoff run signoff/vpu_engine.toml --only lock,design,bench,coverage -j "$THREADS" --out build/signoff/ci-engine
@@ -46,6 +47,8 @@ lane_checks() {
     step lanes-bad-cases 900 make check-lanes-selftest
     step engine-benches 900 make check-engine-benches
     step engine-benches-bad-cases 900 make check-engine-benches-selftest
+    step arith-equivalence 900 make equiv-arith-lanes THREADS="$THREADS"
+    step arith-equivalence-bad-case 900 make equiv-arith-lanes-selftest THREADS="$THREADS"
     step floorplan-bad-case 300 scripts/check_floorplan_selftest.sh
     step rule-restrictions-bad-cases 300 make check-rule-restrictions-selftest
     step abstract-tracks-bad-cases 300 make check-abstract-tracks-selftest
@@ -74,7 +77,7 @@ lane_flow() {
 
 # every step that must report, so that a lane cut short still counts what it did not run
 expected="lock engine-design-bench probes-bad-cases probes fourstate-bad-cases fourstate lanes lanes-bad-cases
-engine-benches engine-benches-bad-cases floorplan-bad-case rule-restrictions-bad-cases abstract-tracks-bad-cases targets-bad-cases
+engine-benches engine-benches-bad-cases arith-equivalence arith-equivalence-bad-case floorplan-bad-case rule-restrictions-bad-cases abstract-tracks-bad-cases targets-bad-cases
 cluster-design-bench-mutants flow flow-bad-cases floorplan engine-early-def engine-early equivalence
 engine-views cluster-synthesis cluster-early rule-restrictions"
 
