@@ -82,6 +82,8 @@ module vpu_axi_port (
     reg         write_burst_error;
     reg         write_low_done;
     reg         write_error_seen;
+    // L1 writes accepted and not yet answered by l1_write_done. The crossbar takes them into a
+    // two-entry slice and answers each one edge after its bank write, so at most two are owed.
     reg  [2:0]  write_outstanding;
 
     // read burst state
