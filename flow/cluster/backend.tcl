@@ -125,8 +125,11 @@ proc is_buffer_master {master} {
     return [regexp {^(BUF|HB)} [$master getName]]
 }
 
-# the ports that switch and meet logic with no buffer between, as a list of names
-proc unbuffered_ports {} {
+# The ports that switch and meet logic with no buffer between, as a list of names. With
+# keep_buffers, a buffer that the placement's repair put at a port serves as its port buffer
+# and is kept from the later repairs as well: left free, the clock stage's setup repair
+# removed the one on rst_n and left the synchronizer's first stage on the port.
+proc unbuffered_ports {{keep_buffers 0}} {
     set ports {}
     foreach term [[ord::get_db_block] getBTerms] {
         set net [$term getNet]
@@ -135,10 +138,12 @@ proc unbuffered_ports {} {
         }
         set input [expr {[$term getIoType] eq "INPUT"}]
         set bare 0
+        set buffers {}
         foreach pin [$net getITerms] {
             set master [[$pin getInst] getMaster]
             if {[[$pin getMTerm] getSigType] eq "CLOCK"} {
                 set bare 0
+                set buffers {}
                 break
             }
             set driving [$pin isOutputSignal]
@@ -146,13 +151,19 @@ proc unbuffered_ports {} {
                 if {!$input && [string match TIE* [$master getName]]} {
                     continue
                 }
-                if {![is_buffer_master $master]} {
+                if {[is_buffer_master $master]} {
+                    lappend buffers [$pin getInst]
+                } else {
                     set bare 1
                 }
             }
         }
         if {$bare} {
             lappend ports [$term getName]
+        } elseif {$keep_buffers} {
+            foreach buffer $buffers {
+                $buffer setDoNotTouch 1
+            }
         }
     }
     return $ports
@@ -189,7 +200,7 @@ proc buffer_logic_ports {} {
     # The repairs leave the port buffers alone and never see the nets held by case analysis,
     # so test_mode and scan_en, which cross the die to the clock gates and engines, get a
     # strong buffer, and every other port one that needs no upsizing.
-    set names [unbuffered_ports]
+    set names [unbuffered_ports 1]
     foreach name $names {
         set master [expr {$name in {test_mode scan_en} ? "BUFx6f_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
         buffer_port [$block findBTerm $name] [[ord::get_db] findMaster $master]
@@ -269,4 +280,85 @@ proc report_clock_sinks {name} {
         }
     }
     close $report
+}
+
+# Trunk nets whose wire below the clock layers forms a piece that touches none of their
+# pins. Shapes below the bottom clock layer are grouped where they overlap on one layer or on
+# layers next to each other, as the yield rules' check groups them.
+proc detached_trunk_stubs {names bottom_layer} {
+    set block [ord::get_db_block]
+    set bottom [[[$block getTech] findLayer $bottom_layer] getRoutingLevel]
+    set detached {}
+    foreach name $names {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set low {}
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    lassign [$shape getViaXY] x y
+                    foreach box [$via getBoxes] {
+                        set layer [$box getTechLayer]
+                        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                        set level [$layer getRoutingLevel]
+                        if {$level < $bottom} {
+                            lappend low [list $level [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                        }
+                    }
+                } else {
+                    set layer [$shape getTechLayer]
+                    if {$layer ne "NULL" && [$layer getRoutingLevel] < $bottom} {
+                        lappend low [list [$layer getRoutingLevel] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    }
+                }
+            }
+        }
+        set pins [lmap term [concat [$net getITerms] [$net getBTerms]] {
+            set box [$term getBBox]
+            list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        set count [llength $low]
+        set group [lsearch -all [lrepeat $count x] x]
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $low $i] level_i ax0 ay0 ax1 ay1
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                lassign [lindex $low $j] level_j bx0 by0 bx1 by1
+                if {abs($level_i - $level_j) <= 1 && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+                    set from [lindex $group $j]
+                    set to [lindex $group $i]
+                    if {$from != $to} {
+                        set group [lmap value $group {expr {$value == $from ? $to : $value}}]
+                    }
+                }
+            }
+        }
+        foreach id [lsort -unique -integer $group] {
+            set at_pin 0
+            foreach index [lsearch -all -integer $group $id] {
+                lassign [lindex $low $index] level x0 y0 x1 y1
+                foreach pin $pins {
+                    lassign $pin px0 py0 px1 py1
+                    if {$x0 <= $px1 && $px0 <= $x1 && $y0 <= $py1 && $py0 <= $y1} {
+                        set at_pin 1
+                    }
+                }
+            }
+            if {!$at_pin} {
+                lappend detached $name
+                break
+            }
+        }
+    }
+    return $detached
 }

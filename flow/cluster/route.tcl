@@ -126,6 +126,24 @@ check_antennas -report_file $build/6_global.antenna.rpt
 # the repairs' legalisations may have moved a trunk load back towards its driver
 puts "trunk loads within 1.0 um of their drivers before detailed routing: [join [space_trunk_pins 1.0 0] {; }]"
 detailed_route -output_drc $build/6_route.drc.rpt -verbose 1
+
+# A trunk net may leave the clock layers only to reach a pin, but the router also jogged
+# between two M6 tracks on M5 beside a leaf buffer's pin. Such a net is routed again alone,
+# still held to the clock layers, which in the run that showed it gave a route without the jog.
+set detached [detached_trunk_stubs $trunk_nets M6]
+puts "trunk nets with wire below the clock layers away from their pins: [llength $detached] $detached"
+if {[llength $detached]} {
+    global_route -start_incremental
+    foreach name $detached {
+        odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build/6_route.drc.rpt -verbose 1
+    set detached [detached_trunk_stubs $trunk_nets M6]
+    if {[llength $detached]} {
+        error "trunk nets still with wire below the clock layers away from their pins: $detached"
+    }
+}
 check_antennas -report_file $build/6_route.antenna.rpt
 
 save_stage 6_route
