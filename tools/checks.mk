@@ -326,9 +326,11 @@ check-engine-benches:
 	if [ $$failed -eq 0 ]; then echo "engine benches: PASS"; else echo "engine benches: FAIL"; exit 1; fi
 
 # Each patched copy must fail its bench with the bench's own message: a write counter that
-# wraps at eight lets a result pass its stores at a write-done delay of 8, and accumulator
-# marks on 32-bit quarters make BF16 beats at three lanes wait for write-back.
+# wraps at eight lets a result pass its stores at a write-done delay of 8, one that takes
+# requests while 15 writes are owed wraps at a delay of 20, and accumulator marks on 32-bit
+# quarters make BF16 beats at three lanes wait for write-back.
 engine_bench_bugs := write_count_3bit:fence:2:8:^FAIL.fence:.*write-done.pulses.owed \
+	writes_full_stuck:fence:2:20:^FAIL.fence: \
 	beat_quarters:beats:3:1:^FAIL.beats:.z0:.36.beats.took
 engine_bench_copy := $(CHECKS_DIR)/engine_selftest
 
