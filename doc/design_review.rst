@@ -7,7 +7,8 @@ its fix is part of the specification (``plan.rst`` and ``interface.rst``). Items
 come from a second reading of the plan once the RTL was written; each was run on the design
 as it stood, and only R12 changed it. Items R16 and R17 were found in the released RTL,
 by the three-lane workload and by a reading of the arithmetic unit, and release 1.1 fixes
-both as an ECO. The last column names the test or run that covers each item. The probe bench (``tests/probes``, ``make check-probes``) is the testbench with
+both as an ECO. Items R22 and R23 were found by testing the engine partition at its own
+ports, and release 1.4 fixes both. The last column names the test or run that covers each item. The probe bench (``tests/probes``, ``make check-probes``) is the testbench with
 internal checks bound in.
 
 .. list-table::
@@ -213,3 +214,26 @@ internal checks bound in.
        8 ps more hold, for flat timing (``doc/timing_closure.rst``).
      - The trace runs (``runs/2026-12-21-release-1.3-trace.rst``), run release-1.3, and the
        check-targets rows on rebuffer cells and hold buffers.
+   * - R22
+     - The load-store unit kept the writes owed to the L1 in a 3-bit count, bounded by the
+       cluster's crossbar (at most 5 owed per engine), while the engine's ports set no bound
+       on the delay of ``l1_write_done``. With 8 or more owed the count read zero, a result
+       left the store fence with pulses owed, ``status_idle`` rose, and the unit's clock gate
+       could close before the last pulses, which left the count wrong and stopped the engine.
+     - high
+     - Release 1.4: a 4-bit count, and a store holds its next request while 15 writes are
+       owed.
+     - ``make check-engine-benches``: the engine alone with write-done delays of 1, 8 and 20
+       cycles, a store then a CSR read, the two sequences that stopped the engine, and a
+       random stream; its self-test restores the 3-bit count.
+   * - R23
+     - The accumulator spacing check marked 32-bit quarters of a row. With three lanes a beat
+       boundary splits a quarter of two BF16 accumulators, so each beat looked as if it
+       overlapped the beat ahead and waited for its write-back: 36 independent BF16 beats
+       took 96 cycles, and a dependent chain 12 cycles per instruction.
+     - medium
+     - Release 1.4: with an odd ``LANES`` the marks are the eight halves of a row. With two
+       and four lanes the unit is unchanged.
+     - ``make check-engine-benches`` (three lanes, ``vl`` = 9: 36 beats in at most 37 cycles,
+       beats of a chain three cycles apart), and ``make equiv-arith-lanes``, which proves the
+       unit of release 1.3 equal to the RTL at two and four lanes.

@@ -206,9 +206,11 @@ register slices inside the engine, and each ready input only selects whether its
 holds. An L1 read returns its data at least two cycles after the request is accepted, and
 reads return in the order in which they were accepted. Each write is answered by one pulse
 of ``l1_write_done`` in the first cycle in which the bank holds the written data, in the order
-in which the writes were accepted. For ``status_idle``, a result that the engine has not yet
-delivered at its own port counts as in flight. The cluster's issue and result pin slices are
-not counted.
+in which the writes were accepted. The delay of that pulse has no bound. An engine owes at
+most 15 writes their pulse, counting those in its request slice, and holds a store's next
+request while 15 are owed. For ``status_idle``, a result that the engine has not yet
+delivered at its own port counts as in flight, and so does a write whose pulse has not come.
+The cluster's issue and result pin slices are not counted.
 
 Resource conflicts
 ------------------
