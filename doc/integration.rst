@@ -264,8 +264,8 @@ Reserved tracks
 Every fourth track of M7 over the top, and of M6 over each engine, is kept free for the
 chip's NoC and test feedthroughs. The yield rules block these tracks for the whole die
 (Yield rules), so no signal, clock wire, strap or pin of the block lies on them, as
-check-rules-engine and check-rules-cluster found on release 1.3's routed databases (run
-release-1.3 on c1e315a).
+check-rules-engine and check-rules-cluster found on release 1.4's routed databases (run
+release-1.4 on 22e562f).
 
 ====== ========== ========== =============== =========== ================================ ==========
 Level  Layer      Direction  Track grid (um) Blockage    Reserved centres (um)            Reserved
@@ -290,7 +290,7 @@ chains 80 to 92 are the top's ``clk`` flops and chain 93 is the top's ``ring_clk
 No chain mixes the two clocks, and no chain ends on a synchronizer's first stage. The
 spare flops are chain members like every other. The longest chain holds 242 flops in the
 engine and 355 at the top (``make check-floorplan-engine`` and ``check-floorplan-cluster``,
-run release-1.3). The order of the flops in each chain is written by the layout to
+run release-1.4). The order of the flops in each chain is written by the layout to
 ``build/engine/scan_chains.txt`` and ``build/cluster/scan_chains.txt``.
 
 Every scan flop is an ``SDFH`` cell, whose QN output drives the next scan input. Each flop
@@ -350,66 +350,67 @@ an estimate.
    * - cluster, total (sign-off)
      - 129.5 mW
      - TT, workload
-     - ``runs/2026-12-21-release-1.3-run.rst``
-     - c1e315a
+     - ``runs/2026-12-22-release-1.4-run.rst``
+     - 22e562f
    * - cluster, macros: four engines and 16 L1 banks (sign-off)
      - 123.8 mW
      - TT, workload
-     - ``runs/2026-12-21-release-1.3-run.rst``
-     - c1e315a
+     - ``runs/2026-12-22-release-1.4-run.rst``
+     - 22e562f
    * - engine, total (sign-off)
-     - 40.2 mW
+     - 40.3 mW
      - TT, workload
-     - ``runs/2026-12-21-release-1.3-run.rst``
-     - c1e315a
+     - ``runs/2026-12-22-release-1.4-run.rst``
+     - 22e562f
    * - engine, its six register macros (sign-off, Liberty internal power included)
      - 31.2 mW
      - TT, workload
-     - ``runs/2026-12-21-release-1.3-run.rst``
-     - c1e315a
+     - ``runs/2026-12-22-release-1.4-run.rst``
+     - 22e562f
    * - cluster standard cells, idle against workload (own analysis)
-     - 4.764 of 77.950 mW (6.1%)
+     - 4.876 of 79.173 mW (6.2%)
      - TT, idle and workload
      - check-targets (README, Targets and results)
-     - c1e315a
+     - 22e562f
    * - top standard cells alone, idle against workload (own analysis)
-     - 2.621 of 5.456 mW (48.0%)
+     - 2.673 of 5.437 mW (49.2%)
      - TT, idle and workload
      - check-targets
-     - c1e315a
+     - 22e562f
    * - four engines' standard cells, idle against workload (own analysis)
-     - 2.143 of 72.494 mW (3.0%)
+     - 2.203 of 73.736 mW (3.0%)
      - TT, idle and workload
      - check-targets
-     - c1e315a
+     - 22e562f
    * - static drop, engine
-     - 0.66%
+     - 0.67%
      - TT, workload
-     - ``runs/2026-12-21-release-1.3-run.rst``
-     - c1e315a
+     - ``runs/2026-12-22-release-1.4-run.rst``
+     - 22e562f
    * - static drop, top
      - 1.11%
      - TT, workload
-     - ``runs/2026-12-21-release-1.3-run.rst``
-     - c1e315a
+     - ``runs/2026-12-22-release-1.4-run.rst``
+     - 22e562f
    * - static drop, both levels together
      - 1.77%
      - TT, workload
      - check-targets
-     - c1e315a
+     - 22e562f
 
-All figures are release 1.3's, from run release-1.3 on c1e315a, and meet their limits: idle at
+All figures are release 1.4's, from run release-1.4 on 22e562f, and meet their limits: idle at
 most 15% of the workload's standard-cell power for the cluster, and drop within 1% in the
 engine, 2% at the top and 3% for both. The top's sign-off counts each engine at the
 17.97 mW set in ``signoff/vpu_cluster.toml``: its standard cells at 8.968 mW, from the
 engine's own sign-off in run release-1.2-clean (40.177 mW, of which 31.208 mW are its
-register macros' Liberty power), whose engine release 1.3 keeps, and 1.5 mW for each of six
-register macros. The engine's own sign-off counts its register macros' Liberty internal
+register macros' Liberty power), and 1.5 mW for each of six register macros. Release 1.4's
+engine draws 9.061 mW in its standard cells (40.271 mW in all), so the top's figure counts
+each engine 0.09 mW low, 0.37 mW (0.3%) of the cluster's total. The engine's own sign-off counts its register macros' Liberty internal
 power on top of the stated 1.5 mW per macro, hence 40.2 mW. The idle analysis takes
 activity from the bench runs and, for combinational nets, from the timer's propagation, so
 its absolute figures differ from the sign-off's and the ratio is an estimate on the low side.
-The top's own standard cells drew 2.621 mW idle, of which 1.115 mW in the clock tree,
-1.396 mW in registers, 0.012 mW in repeaters, 0.095 mW in the spare cells (0.056 mW on the
+The top's own standard cells drew 2.673 mW idle, of which 1.166 mW in the clock tree,
+1.395 mW in registers, 0.013 mW in repeaters, 0.095 mW in the spare cells (0.055 mW on the
 spare flops' clock pins) and 0.003 mW in other cells. The sign-off figures are recorded in
 ``runs/signoff.csv``.
 

@@ -32,19 +32,19 @@ vpu_cluster,bench_workload_products_per_engine_cycle,7.57
 vpu_cluster,bench_workload_stall_not_ready_cycles,50926
 vpu_cluster,bench_workload_stall_nothing_offered_cycles,234
 vpu_cluster,bench_workload_start_ns,3861.28
-vpu_cluster,cell_area_um2,4529.61
+vpu_cluster,cell_area_um2,4526.19
 vpu_cluster,core_area_um2,95491.8
 vpu_cluster,die_area_um2,96846.3
 vpu_cluster,excepted_endpoints,908
 vpu_cluster,exceptions,18
-vpu_cluster,hold_slack_ns,0.005139
+vpu_cluster,hold_slack_ns,0.007399
 vpu_cluster,max_delays_ns,1.111
 vpu_cluster,period_ns,1.111
-vpu_cluster,power_mw,129.485
-vpu_cluster,setup_slack_ns,0.0127
-vpu_cluster,synth_cells,23611
+vpu_cluster,power_mw,129.476
+vpu_cluster,setup_slack_ns,0.022184
+vpu_cluster,synth_cells,23606
 vpu_cluster,timed_endpoints,23604
-vpu_cluster,wire_length_um,592826
+vpu_cluster,wire_length_um,591163
 vpu_cluster_eco,bench_idle_end_ns,2489.2
 vpu_cluster_eco,bench_idle_start_ns,267.196
 vpu_cluster_eco,bench_latency_load_cycles,21
@@ -124,18 +124,18 @@ vpu_engine,bench_workload_products_per_engine_cycle,7.57
 vpu_engine,bench_workload_stall_not_ready_cycles,50926
 vpu_engine,bench_workload_stall_nothing_offered_cycles,234
 vpu_engine,bench_workload_start_ns,3861.28
-vpu_engine,cell_area_um2,4568.77
+vpu_engine,cell_area_um2,4536.96
 vpu_engine,core_area_um2,10800.8
 vpu_engine,die_area_um2,11263.3
 vpu_engine,excepted_endpoints,40
 vpu_engine,exceptions,6
-vpu_engine,hold_slack_ns,0.012953
+vpu_engine,hold_slack_ns,0.013919
 vpu_engine,period_ns,1.111
-vpu_engine,power_mw,40.1766
-vpu_engine,setup_slack_ns,0.018064
-vpu_engine,synth_cells,29004
-vpu_engine,timed_endpoints,21216
-vpu_engine,wire_length_um,203546
+vpu_engine,power_mw,40.2715
+vpu_engine,setup_slack_ns,0.016125
+vpu_engine,synth_cells,28637
+vpu_engine,timed_endpoints,21220
+vpu_engine,wire_length_um,208839
 vpu_engine_eco,bench_idle_end_ns,2489.2
 vpu_engine_eco,bench_idle_start_ns,267.196
 vpu_engine_eco,bench_latency_load_cycles,21

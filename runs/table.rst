@@ -52,7 +52,12 @@ trace-no-keep                    3a3997b-  cluster  7_final     +4.2      0     
 trace-port-8                     e621192   cluster  7_final     +7.4      0        +10.1       0     0     see sign-off
 release-1.3                      c1e315a   engine   sign-off    +18.1     0        +13.0       0     0     4,569 cells
 release-1.3                      c1e315a   cluster  sign-off    +12.7     0        +5.1        0     0     4,530 cells
+trial-1.4                        b71a5c5   engine   sign-off    +16.1     0        +13.9       0     0     4,537 cells
+trial-1.4                        b71a5c5   cluster  sign-off    +1.4      0        +8.8        0     0     4,551 cells, FAIL
+trial-1.4 (top again)            50fcbbb   cluster  7_final     +20.4     0        +10.1       0     0     see sign-off
+release-1.4                      22e562f   engine   sign-off    +16.1     0        +13.9       0     0     4,537 cells
+release-1.4                      22e562f   cluster  sign-off    +22.2     0        +7.4        0     0     4,526 cells
 ================================ ========= ======== =========== ========= ======== =========== ===== ===== =====================
 
 A source marked ``+`` ran on that commit with the back-end scripts that the next commits
-added. A sign-off marked ``*`` ran without the function, DRC and mutant checks. The records of the runs are in this folder, named by date; final-signoff is ``2026-12-20-closure-full-run.rst``, whose release runs on the same build also passed. release-1.1 is ``2026-12-20-release-1.1-eco.rst``: the functional ECO on the 1.0 layouts, whose top keeps its 1.0 database. release-1.1-clean is ``2026-12-21-release-1.1-clean-run.rst``, the run on the corrected top configuration. release-1.2-first is ``2026-12-21-release-1.2-first-run.rst``, whose top sign-off failed its electrical check on slew, release-1.2 is ``2026-12-21-release-1.2.rst``, and release-1.2-clean is ``2026-12-21-release-1.2-clean-run.rst``, the run that signed off release 1.2. The trace runs are in ``2026-12-21-release-1.3-trace.rst``: their databases were not kept, a figure that their stage logs did not give is marked n/a, and a source marked ``-`` (trace-no-keep) ran with the placement change of 4cb5e26 alone. release-1.3 is ``2026-12-21-release-1.3-run.rst``, the run that signs off release 1.3.
+added. A sign-off marked ``*`` ran without the function, DRC and mutant checks. The records of the runs are in this folder, named by date; final-signoff is ``2026-12-20-closure-full-run.rst``, whose release runs on the same build also passed. release-1.1 is ``2026-12-20-release-1.1-eco.rst``: the functional ECO on the 1.0 layouts, whose top keeps its 1.0 database. release-1.1-clean is ``2026-12-21-release-1.1-clean-run.rst``, the run on the corrected top configuration. release-1.2-first is ``2026-12-21-release-1.2-first-run.rst``, whose top sign-off failed its electrical check on slew, release-1.2 is ``2026-12-21-release-1.2.rst``, and release-1.2-clean is ``2026-12-21-release-1.2-clean-run.rst``, the run that signed off release 1.2. The trace runs are in ``2026-12-21-release-1.3-trace.rst``: their databases were not kept, a figure that their stage logs did not give is marked n/a, and a source marked ``-`` (trace-no-keep) ran with the placement change of 4cb5e26 alone. release-1.3 is ``2026-12-21-release-1.3-run.rst``, the run that signs off release 1.3. trial-1.4 and release-1.4 are in ``2026-12-22-release-1.4-run.rst``: the trial laid out the mended RTL with release 1.3's flow, and its top failed the electrical and yield-rule checks that 50fcbbb mends.
