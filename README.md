@@ -58,7 +58,7 @@ on 62023a4 (`runs/2026-12-21-release-1.1-clean-run.rst`); their GDS files equal
 | 1.1 | 62023a4 | `make signoff` (builds 1.0, then the ECO into `build/eco`) | `runs/release-1.1.sha256` | both levels, run release-1.1-clean (`runs/2026-12-21-release-1.1-clean-run.rst`) |
 | 1.2 | 4485335 (layouts of 3a3997b) | `make signoff` | `runs/release-1.2.sha256` | both levels, run release-1.2-clean (`runs/2026-12-21-release-1.2-clean-run.rst`) |
 | 1.3 | 773fa69 (layouts of c1e315a) | `make signoff` | `runs/release-1.3.sha256` | both levels, run release-1.3 (`runs/2026-12-21-release-1.3-run.rst`) |
-| 1.4 | @RELCOMMIT@ (layouts of 22e562f) | `make signoff` | `runs/release-1.4.sha256` | both levels, run release-1.4 (`runs/2026-12-22-release-1.4-run.rst`) |
+| 1.4 | f7b42a7 (layouts of 22e562f) | `make signoff` | `runs/release-1.4.sha256` | both levels, run release-1.4 (`runs/2026-12-22-release-1.4-run.rst`) |
 
 Release 1.1 was a functional ECO on 1.0's layouts (`doc/eco.rst`). Run release-1.1-clean
 rebuilt it from 62023a4 with GDS files equal to its checksum list. Release 1.2's commit
