@@ -113,6 +113,17 @@ read each routed database and report clock trunks below their layers, missing pa
 shapes on reserved tracks. ``make check-rule-restrictions`` reads the written rules
 themselves and shows that they only restrict the kit.
 
+Trunk wire away from pins
+-------------------------
+
+The router may also leave the clock layers away from any pin. In trial-1.4 on b71a5c5 it
+joined two M6 runs of one trunk net at the top by a 0.256 um jog on M5 beside a leaf buffer's
+pin, which check-rules-cluster failed. Routed again alone and held to M6-M7, the net came out
+without the jog. After detailed routing, the top's route stage therefore groups each trunk
+net's shapes below the clock layers as the check does, routes again every net with a group
+that touches none of its pins, and stops if one remains (``detached_trunk_stubs`` in
+``flow/cluster/backend.tcl``). In run release-1.4 it found none.
+
 Restriction check
 -----------------
 
