@@ -135,28 +135,28 @@ operands come from the instruction. An instruction reads all its sources as they
 before it writes its destination, so ``vd`` may overlap a source wherever the rules below
 do not forbid it.
 
-================================ ============================================================
-Instruction                      Encoding and operation
-================================ ============================================================
-vsetvli rd, rs1, vtypei          OP-V (1010111), funct3 111, bit 31 = 0, vtypei in bits 30:20
-vsetivli rd, uimm, vtypei        OP-V, funct3 111, bits 31:30 = 11, uimm in bits 19:15,
-                                 vtypei in bits 29:20
-vsetvl rd, rs1, rs2              OP-V, funct3 111, bits 31:25 = 1000000, vtype from rs2
-vle16.v / vle32.v vd, (rs1)      LOAD-FP (0000111), width 101 / 110, mop 00, lumop 00000
-vlse16.v / vlse32.v vd, (rs1),rs2 LOAD-FP, width 101 / 110, mop 10
-vse16.v / vse32.v vs3, (rs1)     STORE-FP (0100111), width 101 / 110, mop 00, sumop 00000
-vsse16.v / vsse32.v vs3,(rs1),rs2 STORE-FP, width 101 / 110, mop 10
-vslideup.vx / .vi                OP-V, funct6 001110, funct3 100 (OPIVX) / 011 (OPIVI)
-vslidedown.vx / .vi              OP-V, funct6 001111, funct3 100 / 011
-vslide1up.vx                     OP-V, funct6 001110, funct3 110 (OPMVX)
-vslide1down.vx                   OP-V, funct6 001111, funct3 110 (OPMVX)
-vmv.v.x vd, rs1                  OP-V, funct6 010111, funct3 100, vs2 = 0
-vmv.s.x vd, rs1                  OP-V, funct6 010000, funct3 110, vs2 = 0
-vmv.x.s rd, vs2                  OP-V, funct6 010000, funct3 010 (OPMVV), vs1 = 0
-csrrw, csrrs, csrrc              SYSTEM (1110011), funct3 001, 010, 011, CSR in bits 31:20
-csrrwi, csrrsi, csrrci           SYSTEM, funct3 101, 110, 111, uimm in bits 19:15
-vmxdotp.vv / .vf / .ww / .wf     custom-1 (0101011), see below
-================================ ============================================================
+================================== ============================================================
+Instruction                        Encoding and operation
+================================== ============================================================
+vsetvli rd, rs1, vtypei            OP-V (1010111), funct3 111, bit 31 = 0, vtypei in bits 30:20
+vsetivli rd, uimm, vtypei          OP-V, funct3 111, bits 31:30 = 11, uimm in bits 19:15,
+                                   vtypei in bits 29:20
+vsetvl rd, rs1, rs2                OP-V, funct3 111, bits 31:25 = 1000000, vtype from rs2
+vle16.v / vle32.v vd, (rs1)        LOAD-FP (0000111), width 101 / 110, mop 00, lumop 00000
+vlse16.v / vlse32.v vd, (rs1),rs2  LOAD-FP, width 101 / 110, mop 10
+vse16.v / vse32.v vs3, (rs1)       STORE-FP (0100111), width 101 / 110, mop 00, sumop 00000
+vsse16.v / vsse32.v vs3,(rs1),rs2  STORE-FP, width 101 / 110, mop 10
+vslideup.vx / .vi                  OP-V, funct6 001110, funct3 100 (OPIVX) / 011 (OPIVI)
+vslidedown.vx / .vi                OP-V, funct6 001111, funct3 100 / 011
+vslide1up.vx                       OP-V, funct6 001110, funct3 110 (OPMVX)
+vslide1down.vx                     OP-V, funct6 001111, funct3 110 (OPMVX)
+vmv.v.x vd, rs1                    OP-V, funct6 010111, funct3 100, vs2 = 0
+vmv.s.x vd, rs1                    OP-V, funct6 010000, funct3 110, vs2 = 0
+vmv.x.s rd, vs2                    OP-V, funct6 010000, funct3 010 (OPMVV), vs1 = 0
+csrrw, csrrs, csrrc                SYSTEM (1110011), funct3 001, 010, 011, CSR in bits 31:20
+csrrwi, csrrsi, csrrci             SYSTEM, funct3 101, 110, 111, uimm in bits 19:15
+vmxdotp.vv / .vf / .ww / .wf       custom-1 (0101011), see below
+================================== ============================================================
 
 Every RVV vector instruction must have ``vm`` (bit 25) = 1, ``nf`` = 0 and ``mew`` = 0.
 The rule does not cover ``vmxdotp``, whose bit 25 belongs to ``vss``. Any other
@@ -476,9 +476,9 @@ size check counts only the synthesized netlist. Each group is one row of 13 RVT 
 ``spare_gNN_KIND_I`` (``spare_g03_nand2_0``) with the tie cells ``spare_gNN_tiehi`` and
 ``spare_gNN_tielo``.
 
-========== ======================= ===== ============= =====
+========== ======================= ===== ============== =====
 Kind       Cell                    Count Inputs tied to Sites
-========== ======================= ===== ============= =====
+========== ======================= ===== ============== =====
 nand2      ``NAND2x1_ASAP7_75t_R`` 2     TIEHI          6
 nor2       ``NOR2x1_ASAP7_75t_R``  2     TIELO          6
 inv        ``INVx1_ASAP7_75t_R``   2     TIEHI          3
@@ -489,7 +489,7 @@ xor2       ``XOR2x2_ASAP7_75t_R``  1     TIELO          11
 flop       ``SDFHx1_ASAP7_75t_R``  1     TIELO (D)      25
 tiehi      ``TIEHIx1_ASAP7_75t_R`` 1                    3
 tielo      ``TIELOx1_ASAP7_75t_R`` 1                    3
-========== ======================= ===== ============= =====
+========== ======================= ===== ============== =====
 
 A group takes 97 sites (1.414 um2), and 103 with the free site that the yield rules keep on
 either side of the AOI22, the OAI22 and the flop. Gate outputs are left open. The gates, the
